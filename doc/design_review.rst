@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Westbury-ZDR plan review findings and their fixes
+.. ----------------------------------------------------------------------------
+
+==========================
+Westbury-ZDR Design Review
+==========================
+
+1. Plan review
+==============
+
+The plan was reviewed before design work against the requirements alone. The
+review worked concrete cases through it step by step, recomputed its budgets
+and kept only faults shown by a failing case. Its findings are listed below
+with the fix now in the specification and the test or run that covers each.
+The runs named ``+test=`` are runs of the testbench.
+
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| No.    | Failing case                         | Severity  | Fix                            | Covered by               |
++========+======================================+===========+================================+==========================+
+| DR-1   | Configuration was latched only at a  | high      | Each plane carries a context   | ``+test=context``        |
+|        | plane's first beat, while the        |           | from its first beat, and the   |                          |
+|        | previous plane was still in the      |           | rotation select travels with   |                          |
+|        | pipeline. Back to back, with depths  |           | each read (Specification,      |                          |
+|        | 0, 1, 2, 3 and bases 2, 5, 8, 9,     |           | section 3.2).                  |                          |
+|        | plane N's last word was rotated with |           |                                |                          |
+|        | plane N+1's base, and plane N's      |           |                                |                          |
+|        | servo update landed on depth 1 and   |           |                                |                          |
+|        | was sent tagged depth 1. A KP        |           |                                |                          |
+|        | written during plane N was used for  |           |                                |                          |
+|        | plane N.                             |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-2   | In shift the reset synchronizer      | high      | In test mode each domain reset | Scan shift simulation    |
+|        | flops are on the chains. The first 0 |           | is taken straight from its     | through every chain of   |
+|        | shifted into a second stage clears   |           | port (Specification, section   | the final netlist        |
+|        | its whole domain, so no pattern      |           | 5.1).                          |                          |
+|        | loads.                               |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-3   | A core reset cleared each depth's    | medium    | After a core reset a depth's   | ``+test=servo``,         |
+|        | last code to 0. With BASE_CODE       |           | first code is clamped from its | ``+test=core_reset``     |
+|        | 32,768 and SLEW 64 the first code    |           | BASE_CODE (Specification,      |                          |
+|        | after release was 64, a step of      |           | section 2.6).                  |                          |
+|        | 32,704 codes, and the code took 511  |           |                                |                          |
+|        | planes to return.                    |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-4   | The score was taken to fit 32 bits.  | medium    | The score is 33-bit signed,    | ``+test=full_scale``     |
+|        | With every live and reference bin at |           | and the fit works on 35-bit    |                          |
+|        | (-2048, -2048) the score is 2^31,    |           | signed values (Specification,  |                          |
+|        | which wraps and loses the peak. a +  |           | section 2.1).                  |                          |
+|        | b reaches 8,587,837,440.             |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-5   | An asynchronous reset of one domain  | medium    | All registers are reset        | ``+test=reset_sweep``,   |
+|        | changed registers that the other     |           | synchronously, so a reset acts | sign-off crossing check  |
+|        | clock samples at any time.           |           | only on edges of its clock     |                          |
+|        | ``aresetn`` falling 0.1 ns before    |           | (Specification, section 5.1).  |                          |
+|        | the ``clk`` edge of a first beat     |           |                                |                          |
+|        | could give the core a mix of old and |           |                                |                          |
+|        | reset gains, or a half-started       |           |                                |                          |
+|        | capture.                             |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-6   | Lane registers placed one bit a row  | medium    | The registers stand in tiers   | Placement run with every |
+|        | at fixed x offsets did not fit. The  |           | along the column, at most      | scripted site legal,     |
+|        | column pitch is about 84 um at LANES |           | three side by side, bit i on   | slice displacement       |
+|        | 7, and five to seven 16.8 um scan    |           | row i (Specification, section  | report on the routed     |
+|        | flops side by side need 84 to 118    |           | 8.4).                          | database                 |
+|        | um, so scripted sites overlapped the |           |                                |                          |
+|        | next lane.                           |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-7   | Eight chains, each within one clock  | medium    | Seven ``clk`` chains balanced  | CI floorplan and scan    |
+|        | domain, cannot be balanced to 10%,   |           | to within 10%, and one         | check                    |
+|        | because the ``aclk`` domain has      |           | ``aclk`` chain (Specification, |                          |
+|        | about a tenth of the flops of        |           | section 6).                    |                          |
+|        | ``clk``.                             |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-8   | Hold was budgeted at the fast corner | medium    | SRAM input hold is budgeted at | Sign-off timing, hold at |
+|        | alone. At the slow corner the SRAM's |           | both corners, with one or two  | the slow and fast        |
+|        | input hold is 0.85 ns on ``A_ADDR``  |           | delay cells a path reserved in | corners in both modes    |
+|        | and about 1.0 ns on ``A_DIN``,       |           | the cell estimate and the pin  |                          |
+|        | against about 0.3 ns of              |           | channels (Specification,       |                          |
+|        | clock-to-output, so about 470 paths  |           | section 10.5).                 |                          |
+|        | fail.                                |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| DR-9   | The quoted outline of 1,810 by 1,205 | low       | The outline is derived from    | CI floorplan check of    |
+|        | um gives 54.7% utilization, not 56%, |           | the cell and SRAM areas at 56% | utilization and aspect   |
+|        | from the plan's own figures.         |           | and 1.5:1, and fixed at RTL    | ratio                    |
+|        |                                      |           | freeze (Specification, section |                          |
+|        |                                      |           | 8.1).                          |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+
+The review found the plan sound in these cases: the plane-to-bank and window
+mapping for every base with LANES 5 to 8, the sign of the vertex formula and
+the range of the Q1.10 offset, the servo widths, one read per two bins with gaps
+between the even and the odd bin, the throughput of one plane per 256 cycles,
+the SRAM read budget, the port budgets, the pin counts per edge, the bank
+column height and the grid's static drop at the expected power.
+
+2. Later findings
+=================
+
+A later reading of the plan found the six cases below, which the specification
+now covers.
+
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| No.    | Failing case                         | Severity  | Fix                            | Covered by               |
++========+======================================+===========+================================+==========================+
+| SR-1   | The next plane's first beat can      | high      | The context is copied to a     | ``+test=context``,       |
+|        | follow the last beat at once and     |           | second register at beat 255    | back-to-back planes with |
+|        | overwrite the context before the     |           | (Specification, section 3.2).  | depth, base and gain     |
+|        | finished plane's scores take it,     |           |                                | changes                  |
+|        | nine cycles later.                   |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| SR-2   | A core reset in mid-plane left no    | high      | A plane is good only with      | ``+test=stream``,        |
+|        | defined realignment, so the rest of  |           | ``tlast`` on beat 255 and no   | ``+test=core_reset``     |
+|        | the cut plane could be scored as a   |           | earlier. Any other plane is    |                          |
+|        | whole plane and every later plane    |           | dropped and flagged            |                          |
+|        | misaligned.                          |           | (Interface, section 2.2).      |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| SR-3   | The skew between the ``clk`` and     | medium    | A 150 ps limit is added to the | The SDC and sign-off     |
+|        | ``aclk`` pins was in no budget, so   |           | inter-clock uncertainty and    | timing                   |
+|        | paths between the clocks had no      |           | handed to the integrator       |                          |
+|        | margin for it.                       |           | (Specification, section 10.4,  |                          |
+|        |                                      |           | Integration Notes, section 1). |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| SR-4   | An asynchronous reset assertion can  | medium    | Every register is reset        | ``+test=reset_sweep``,   |
+|        | change an output between edges, and  |           | synchronously, asserted and    | ``+test=core_reset``,    |
+|        | present a false focus code or        |           | released on its clock          | sign-off structure and   |
+|        | AXI4-Lite response.                  |           | (Specification, section 5.1).  | crossing checks          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| SR-5   | Planes arriving while the stack is   | medium    | They are accepted and          | ``+test=stream``,        |
+|        | invalid had no defined outcome.      |           | discarded, with no code, and   | ``+test=core_reset``     |
+|        |                                      |           | NO_STACK is set (Interface,    |                          |
+|        |                                      |           | section 2.3).                  |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| SR-6   | A capture start written during a     | medium    | The write is held off until    | ``+test=core_reset``     |
+|        | core reset was acknowledged but      |           | the core leaves reset, and a   |                          |
+|        | lost.                                |           | core reset cancels a capture   |                          |
+|        |                                      |           | and sets CAPTURE_LOST          |                          |
+|        |                                      |           | (Interface, section 6).        |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+
+Later work that changes the architecture gets the same review.

@@ -1,0 +1,718 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Westbury-ZDR specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==========================
+Westbury-ZDR Specification
+==========================
+
+1. Design
+=========
+
+Westbury-ZDR measures the axial drift of a two-photon microscope and closes its
+focus servo. The chip's transform block streams each imaged plane as 256 complex
+bins of its low-frequency half-band. The block correlates the plane against a
+window of reference planes held in eight SRAM banks, refines the best match to a
+fraction of a plane with a parabola fit, and turns that offset into a 16-bit
+focus code for the actuator DAC interface. Configuration and status use
+AXI4-Lite, and the ports and registers are specified in the Westbury-ZDR
+Interface document.
+
+The block scores one plane per 256 core cycles, back to back. Its focus code is
+valid at most 30 core cycles after the plane's last beat is accepted, without
+backpressure. The results are bit-exact to the reference model
+(``tb/zdr_model.sv``), which implements section 2.
+
+The block is hardened flat on IHP SG13G2 as one level, and its top module is
+``westbury_zdr``. The parameter ``LANES`` is the number of correlation lanes and
+so the width of the window. ``LANES`` is 7, pending trial synthesis, and values
+from 5 to 8 are legal. The outline follows the lane count through the cell area
+(section 8.1).
+
+**Cell count at LANES 7, planned before trial synthesis:** 32,000 cells
+(estimate).
+
+The RTL units are listed below, one module per file.
+
++----------------------+-----------+----------------------------------------------------+
+| Module               | Count     | Contents                                           |
++======================+===========+====================================================+
+| ``zdr_stream_in``    | 1         | Input register, framing, capture packing, plane    |
+|                      |           | context, bank requests, live-bin delay line        |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_bank``         | 8         | Request and write data registers, SRAM wrapper,    |
+|                      |           | output register                                    |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_sram_256x48``  | 8         | Wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist``     |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_rotate``       | 1         | 8-to-LANES rotation of 48-bit words in two         |
+|                      |           | register stages                                    |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_lane``         | LANES     | Two 12 x 12 signed products (radix-4 Booth,        |
+|                      |           | compressor tree), 40-bit accumulator, score        |
+|                      |           | register                                           |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_peak_fit``     | 1         | Best lane, edge flag, parabola vertex divider,     |
+|                      |           | servo error                                        |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_servo``        | 1         | Four-depth PI state, saturation, slew limit, focus |
+|                      |           | output register                                    |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_regs``         | 1         | AXI4-Lite slave and register file on ``aclk``      |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_reset_sync``   | 2         | Two-flop reset synchronizer, one for each clock    |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_clock_gate``   | per group | Wrapper of ``sg13g2_slgcp_1``                      |
++----------------------+-----------+----------------------------------------------------+
+| ``zdr_pkg``          |           | Plane context type and register addresses          |
++----------------------+-----------+----------------------------------------------------+
+| ``westbury_zdr``     | 1         | Top level with the bank and lane instances         |
++----------------------+-----------+----------------------------------------------------+
+
+2. Function
+===========
+
+2.1 Number formats
+------------------
+
+The formats and ranges of the values that the datapath carries are given below.
+Each width holds the full range of its value, and only the integrator and the
+code saturate (section 2.6).
+
++------------------------------+--------------------------------+--------------------------------+
+| Quantity                     | Format                         | Range                          |
++==============================+================================+================================+
+| Live and reference bin part  | 12-bit two's complement        | -2,048 to 2,047                |
++------------------------------+--------------------------------+--------------------------------+
+| Term re x re + im x im       | 25-bit signed                  | -8,384,512 to 8,388,608        |
++------------------------------+--------------------------------+--------------------------------+
+| Lane accumulator             | 40-bit signed                  | wider than the score range     |
++------------------------------+--------------------------------+--------------------------------+
+| Score C[k]                   | 33-bit signed                  | -2,146,435,072 to              |
+|                              |                                | 2,147,483,648                  |
++------------------------------+--------------------------------+--------------------------------+
+| Margins a and b              | 35-bit signed                  | 0 to 4,293,918,720             |
++------------------------------+--------------------------------+--------------------------------+
+| Divisor a + b                | 35-bit signed                  | 1 to 8,587,837,440             |
++------------------------------+--------------------------------+--------------------------------+
+| Offset d                     | Q1.10, 11-bit signed           | -512 to 512 (-0.5 to 0.5       |
+|                              |                                | plane)                         |
++------------------------------+--------------------------------+--------------------------------+
+| Servo error e                | 16-bit signed, 1/1024 plane    | -9,216 to 3,072 at LANES 7     |
++------------------------------+--------------------------------+--------------------------------+
+| Gains KP and KI              | Q2.14, 16-bit signed           | -2.0 to 1.99994                |
++------------------------------+--------------------------------+--------------------------------+
+| Integrator I                 | 24-bit signed, 8 fraction bits | -8,388,608 to 8,388,607        |
+|                              | of a code                      |                                |
++------------------------------+--------------------------------+--------------------------------+
+| BASE_CODE, SLEW, focus code  | 16-bit unsigned                | 0 to 65,535                    |
++------------------------------+--------------------------------+--------------------------------+
+
+2.2 Reference stack
+-------------------
+
+The stack holds 16 reference planes of 256 bins. Plane p (0 to 15) is stored in
+bank p mod 8 at word address {p[3], bin[7:1]}, two bins to a word, with the
+layout below.
+
++--------------+------------------------------------------+
+| Word bits    | Content                                  |
++==============+==========================================+
+| [11:0]       | Real part of the even bin                |
++--------------+------------------------------------------+
+| [23:12]      | Imaginary part of the even bin           |
++--------------+------------------------------------------+
+| [35:24]      | Real part of the odd bin                 |
++--------------+------------------------------------------+
+| [47:36]      | Imaginary part of the odd bin            |
++--------------+------------------------------------------+
+
+The stack is captured from the stream at session start. A capture is requested
+through the COMMAND register and takes the next 16 good planes as planes 0 to 15
+in arrival order (the first plane taken is defined in Interface, section 6). A
+word is written when its odd bin is accepted. A plane that the framing rule
+drops is taken again, into the same slot, from the next plane. When plane 15 is
+complete the stack is marked valid, and the plane that follows is scored even
+when it comes back to back. Captured planes are not scored.
+
+The SRAM contents survive a core reset, but the stack is marked invalid until a
+new capture completes.
+
+2.3 Window and clamp
+--------------------
+
+The first beat of a plane gives its depth and its requested window base
+(Interface, section 2.1). The
+base used is the requested base limited to 16 - LANES, and the plane is marked
+clamped when the requested base is larger. Lane k (0 to LANES - 1) scores the
+plane against stack plane base_used + k, which it reads from bank
+(base_used + k) mod 8 at address {(base_used + k)[3], bin[7:1]}. The rotation
+network gives lane k the word of that bank, selected by base_used[2:0]. A bank
+outside the window is not enabled.
+
+2.4 Scores
+----------
+
+Each lane forms the real part of the live bin times the conjugate of the
+reference bin, summed over the plane without rounding::
+
+    C[k] = sum over n = 0..255 of  re_live[n] * re_ref[n] + im_live[n] * im_ref[n]
+
+The 40-bit accumulator is cleared by the first bin of a plane. The score
+register keeps 33 bits, and the best-lane compare uses all of them.
+
+2.5 Peak and fit
+----------------
+
+The best lane m is the lane with the largest score, and the lowest index on a
+tie. When m is 0 or LANES - 1 the peak lies at the window edge. The fit is then
+skipped, the offset d is 0 and the result is flagged as an edge peak. Otherwise
+the offset is::
+
+    a = C[m] - C[m-1]
+    b = C[m] - C[m+1]
+    d = round(512 * (a - b) / (a + b))
+
+where round goes to the nearest integer, with ties away from zero. d is the
+parabola vertex (a - b) / (2(a + b)) in Q1.10. Because ties go to the lower
+index, a is above 0 for an interior peak and b is not negative, so a + b is never
+0 and d lies in [-512, 512].
+
+2.6 Servo
+---------
+
+The servo error is the vertex position relative to the centre of the requested
+window, in 1/1024 of a plane::
+
+    e = 1024 * (base_used + m - base_requested) - 512 * (LANES - 1) + d
+
+Each of the four depths has an integrator I and a last code L, with a
+flag that marks L as set. For a plane of depth j, with KP, KI, SLEW and
+BASE_CODE from the plane's context (section 3.2), the servo computes::
+
+    P     = (KP * e) >>> 14
+    I[j]  = sat24(I[j] + ((KI * e) >>> 6))
+    raw   = sat16u(BASE_CODE + P + (I[j] >>> 8))
+    start = L[j] if set, else BASE_CODE
+    code  = start + clamp(raw - start, -SLEW, +SLEW)
+    L[j]  = code, marked set
+
+The shift ``>>>`` is arithmetic and rounds toward minus infinity. sat24 limits
+to the 24-bit signed range, sat16u to 0 to 65,535, and the raw code uses the
+updated integrator. An edge peak updates the servo with d = 0. The code is sent
+on the focus link with the plane's depth.
+
+A core reset clears the integrators to 0 and marks the last codes unset, so a
+depth's first code after the reset stays within SLEW of its BASE_CODE. Note that
+a SLEW of 0 holds each depth at its start value.
+
+3. Pipeline and latency
+=======================
+
+3.1 Pipeline
+------------
+
+The datapath does not stall inside a plane, and each stage carries a valid bit.
+The read of bins 2j and 2j+1 is issued when bin 2j is accepted, so a bank is read
+at most once every two cycles. The live bin waits in a five-stage delay line
+that matches the reference path. The register stages are listed below against
+the clock edge, counted from the edge that accepts the plane's last beat
+(edge 0).
+
++-----------+------------------------------------------------+--------------------+
+| Edge      | Register stage                                 | Unit               |
++===========+================================================+====================+
+| 0         | Input register (last beat accepted)            | ``zdr_stream_in``  |
++-----------+------------------------------------------------+--------------------+
+| 1         | Bank address register                          | ``zdr_bank``       |
++-----------+------------------------------------------------+--------------------+
+| 2         | SRAM read                                      | ``zdr_bank``       |
++-----------+------------------------------------------------+--------------------+
+| 3         | Bank output register                           | ``zdr_bank``       |
++-----------+------------------------------------------------+--------------------+
+| 4         | Rotation stage 1                               | ``zdr_rotate``     |
++-----------+------------------------------------------------+--------------------+
+| 5         | Rotation stage 2, lane word (live bin from the | ``zdr_rotate``     |
+|           | delay line)                                    |                    |
++-----------+------------------------------------------------+--------------------+
+| 6         | Partial products compressed to sum and carry   | ``zdr_lane``       |
++-----------+------------------------------------------------+--------------------+
+| 7         | Final add                                      | ``zdr_lane``       |
++-----------+------------------------------------------------+--------------------+
+| 8         | Accumulate, 40-bit add with clear              | ``zdr_lane``       |
++-----------+------------------------------------------------+--------------------+
+| 9         | Score register                                 | ``zdr_lane``       |
++-----------+------------------------------------------------+--------------------+
+| 10        | Best-lane select                               | ``zdr_peak_fit``   |
++-----------+------------------------------------------------+--------------------+
+| 11        | Neighbour gather                               | ``zdr_peak_fit``   |
++-----------+------------------------------------------------+--------------------+
+| 12        | a, b, numerator and denominator                | ``zdr_peak_fit``   |
++-----------+------------------------------------------------+--------------------+
+| 13 to 18  | Divide, two quotient bits a cycle              | ``zdr_peak_fit``   |
++-----------+------------------------------------------------+--------------------+
+| 19        | Round, servo error                             | ``zdr_peak_fit``   |
++-----------+------------------------------------------------+--------------------+
+| 20 to 23  | Gain products, integrator, code and slew clamp | ``zdr_servo``      |
++-----------+------------------------------------------------+--------------------+
+| 24        | Focus output register, ``m_focus_valid`` high  | ``zdr_servo``      |
++-----------+------------------------------------------------+--------------------+
+
+The focus code is valid 24 cycles after the last beat, which leaves 6 of the 30
+allowed cycles for pipelining that placement may ask for. The RTL can place a
+step a cycle earlier or later, so the bound that verification holds is the 30
+cycles, which the testbench reports as ``focus_latency_cycles``. A plane takes
+256 beats at one beat a cycle, and the next plane's first beat can be accepted
+in the cycle after the last beat, so the interval between planes is 256 cycles
+(``plane_interval_cycles``).
+
+3.2 Plane context
+-----------------
+
+Two planes overlap in the pipeline for 24 cycles, so each plane carries a
+context of its own. The context is latched at the plane's first beat and holds the depth,
+the requested and used base, the clamp flag, KP, KI, SLEW and the BASE_CODE of
+the plane's depth. At the last beat it is copied to a second register, which the
+score stage and the servo read. The copy is needed because the next plane's
+first beat can follow one cycle after the last beat, while the finished plane's
+scores are taken nine cycles later. The rotation select travels with each read
+request. No stage reads a configuration register directly.
+
+3.3 Backpressure
+----------------
+
+A finished code waits in the focus output register until the link takes it. At
+most two scored planes are outstanding, one in the focus output register and one
+at the fit output. The last beat of the next scored plane then waits on
+``s_axis_tready`` (Interface, section 2.4), so no result is overwritten.
+Without backpressure the stream is not held.
+
+4. Clocks and modes
+===================
+
+4.1 Clocks
+----------
+
+The block has two clocks, listed below.
+
++----------+--------------+--------------+----------------------------------------------+
+| Clock    | Frequency    | Period       | Domain                                       |
++==========+==============+==============+==============================================+
+| ``clk``  | 137.5 MHz    | 7.2727 ns    | Stream, banks, lanes, fit, servo, focus link |
++----------+--------------+--------------+----------------------------------------------+
+| ``aclk`` | 68.75 MHz    | 14.5454 ns   | AXI4-Lite slave and register file            |
++----------+--------------+--------------+----------------------------------------------+
+
+``aclk`` is made from the source of ``clk``, divided by two, and its rising
+edges coincide with every other rising edge of ``clk``. The two clocks are timed
+as one synchronous pair. Registers cross between them directly, without
+synchronizers, as listed below.
+
++----------------+------------------------------------+----------------------------------------+
+| Direction      | Signals                            | Rule                                   |
++================+====================================+========================================+
+| aclk to clk    | KP, KI, SLEW, BASE_CODE0 to        | Read only when a plane's first beat is |
+|                | BASE_CODE3                         | latched                                |
++----------------+------------------------------------+----------------------------------------+
+| aclk to clk    | Capture request                    | Pulse of one aclk cycle, the core acts |
+|                |                                    | on its rising edge                     |
++----------------+------------------------------------+----------------------------------------+
+| clk to aclk    | Stack valid, capture busy, core    | Levels, sampled at the read handshake  |
+|                | reset, RESULT, PLANES              |                                        |
++----------------+------------------------------------+----------------------------------------+
+| clk to aclk    | Edge peak, base clamped, framing   | Pulses held for two clk cycles, so an  |
+|                | error, no stack                    | aclk edge samples each                 |
++----------------+------------------------------------+----------------------------------------+
+
+Each clock has its own tree, and both trees are built to the same insertion
+delay. The skew that the chip may add between the two clock pins is limited in
+Integration Notes, section 1, and budgeted in section 10.4.
+
+4.2 Modes
+---------
+
+The block is timed in the two modes below.
+
++----------+--------------+--------------+------------+--------------+--------------------------+
+| Mode     | clk          | aclk         | scan_en    | test_mode    | Resets                   |
++==========+==============+==============+============+==============+==========================+
+| func     | 7.2727 ns    | 14.5454 ns   | 0          | 0            | Through the              |
+|          |              |              |            |              | synchronizers            |
++----------+--------------+--------------+------------+--------------+--------------------------+
+| shift    | 50 ns        | 50 ns        | 1          | 1            | Held inactive            |
++----------+--------------+--------------+------------+--------------+--------------------------+
+
+4.3 Clock gates
+---------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``zdr_clock_gate``. They sit on
+the bank request, write data and output registers, the rotation stages, the lane
+pipeline registers, each depth's servo state, each byte of the configuration
+registers and the read data register. The test enable of each gate is
+``test_mode``. A gate in front of a register that has a reset also opens while
+the reset is asserted, because the resets are synchronous and the register must
+be clocked to clear.
+
+5. Resets
+=========
+
+5.1 Scheme
+----------
+
+Each reset port passes a two-flop synchronizer on its clock, built from
+plain flops. The domain reset is the inverted output of the second stage, and
+every register of the domain that has a reset uses it synchronously. No flop in
+the block has an asynchronous reset. A reset is therefore asserted and released
+on an edge of its clock, and a register that the other clock reads changes
+only on an edge. Data registers whose meaning is carried by a valid bit have no
+reset.
+
+While ``test_mode`` is 1 the domain reset is taken straight from the port. This
+keeps the domain out of reset while a scan shift passes through the
+synchronizer flops.
+
+A domain is in reset while its domain reset is asserted. What its ports do then
+and after release is given in Interface, section 7.
+
+5.2 Effect
+----------
+
+Each reset acts on its domain alone, as listed below. When both are
+asserted, each acts as listed, and their order of assertion and release is free.
+
++--------------+------------------------------------------+--------------------------------+
+| Reset        | Returns to reset state                   | Keeps                          |
++==============+==========================================+================================+
+| ``rst_n``    | Stream framing (next beat is beat 0),    | SRAM contents, configuration   |
+|              | capture state (a requested or running    | registers, sticky STATUS bits, |
+|              | capture is cancelled and CAPTURE_LOST    | AXI4-Lite transactions         |
+|              | set), stack valid flag, the datapath     |                                |
+|              | valid bits, outstanding-result count,    |                                |
+|              | each depth's integrator (0) and          |                                |
+|              | last-code flag (unset), focus output     |                                |
+|              | register (valid 0, code 0, depth 0),     |                                |
+|              | RESULT and PLANES (0)                    |                                |
++--------------+------------------------------------------+--------------------------------+
+| ``aresetn``  | Configuration registers (reset values in | All core state, the context of |
+|              | Interface, section 5), sticky STATUS     | planes already started         |
+|              | bits, the pending write and read, a      |                                |
+|              | capture request not yet passed to the    |                                |
+|              | core                                     |                                |
++--------------+------------------------------------------+--------------------------------+
+
+After an AXI4-Lite reset alone the core keeps running. A plane in flight
+finishes with the context it latched, and later planes take the reset values of
+the configuration registers.
+
+5.3 Minimum length
+------------------
+
+Each reset port must be held low for at least the time below.
+
++--------------+--------------------------+------------+
+| Reset        | Minimum low time         | Time       |
++==============+==========================+============+
+| ``rst_n``    | 8 cycles of ``clk``      | 58.2 ns    |
++--------------+--------------------------+------------+
+| ``aresetn``  | 8 cycles of ``aclk``     | 116.4 ns   |
++--------------+--------------------------+------------+
+
+The length follows from what the reset must clear:
+
+* The synchronizer passes the port's fall after two edges, or three when the
+  fall meets the first flop inside its setup and hold window. The domain reset
+  then stays asserted for as many edges as the port stays low, give or take one.
+* One edge with the domain reset asserted clears the domain's registers,
+  including the gated ones.
+* A core reset must outlast the capture request pulse of two ``clk`` cycles, so
+  that a request accepted just before the reset is not acted on after it.
+* The ``aclk`` side must sample a core reset at one edge at least, to show
+  CORE_RESET and set CAPTURE_LOST, which takes two ``clk`` edges.
+
+Three edges of the domain's clock are therefore enough. Eight cycles leave
+at least seven asserted edges. A shorter pulse may be missed, or may clear the
+core without the ``aclk`` side seeing it, and is outside this specification.
+
+6. Test
+=======
+
+The block has full scan. Every flop is replaced by its scan twin from the
+``sg13g2_sdfrbpq`` family, and the chains are stitched after placement in the
+order that placement gives. There are eight chains, each within one clock
+domain, as below.
+
++------------+----------+----------------------+------------------------------------------+
+| Chains     | Clock    | Ports                | Length                                   |
++============+==========+======================+==========================================+
+| 0 to 6     | clk      | ``scan_in[6:0]``,    | Balanced to within 10% of each other     |
+|            |          | ``scan_out[6:0]``    |                                          |
++------------+----------+----------------------+------------------------------------------+
+| 7          | aclk     | ``scan_in[7]``,      | All ``aclk`` flops (about a tenth of the |
+|            |          | ``scan_out[7]``      | flops of ``clk``)                        |
++------------+----------+----------------------+------------------------------------------+
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 20 MHz and
+the resets are held inactive. ``test_mode`` opens the clock gates and takes
+each domain reset straight from its port (section 5.1). ``scan_en`` forces the
+SRAMs' ``A_MEN`` low, so shifting cannot write the stack. The SRAMs are not on
+the chains, and their BIST ports are tied inactive. In functional mode
+``scan_en`` and ``test_mode`` are 0.
+
+7. Memories
+===========
+
+Each bank is one ``RM_IHPSG13_1P_256x48_c2_bm_bist``, a single-port macro of 256
+words of 48 bits with a one-cycle access. It measures 596.48 by 118.78 um
+(70,849.89 um2). In each bank the macro is the instance ``u_sram`` of the
+``zdr_sram_256x48`` wrapper, and its pins are connected as below.
+
++------------------+----------------------------------------------------+
+| Macro pin        | Connection                                         |
++==================+====================================================+
+| ``A_CLK``        | ``clk``                                            |
++------------------+----------------------------------------------------+
+| ``A_MEN``        | Request valid, forced low while ``scan_en`` is 1   |
++------------------+----------------------------------------------------+
+| ``A_WEN``        | Request is a write                                 |
++------------------+----------------------------------------------------+
+| ``A_REN``        | Request is a read                                  |
++------------------+----------------------------------------------------+
+| ``A_ADDR``       | Address register                                   |
++------------------+----------------------------------------------------+
+| ``A_DIN``        | Write data register                                |
++------------------+----------------------------------------------------+
+| ``A_DOUT``       | Output register at the macro pins                  |
++------------------+----------------------------------------------------+
+| ``A_BM``         | All ones                                           |
++------------------+----------------------------------------------------+
+| ``A_DLY``        | 1, as the kit's datasheet recommends               |
++------------------+----------------------------------------------------+
+| ``A_BIST_*``     | 0, including ``A_BIST_CLK`` and ``A_BIST_EN``      |
++------------------+----------------------------------------------------+
+
+The macro's slow-corner clock-to-output is 5.26 to 5.57 ns, so its output goes
+straight into a register placed at its pins, and the rotation network starts
+from that register. A bank is read once for each pair of bins. A capture writes
+one word for each pair of bins into one bank. Reads and writes do not meet on a
+bank, because a plane is either scored or captured. The last read of a scored
+plane reaches its SRAM two edges after the plane's beat 254 is accepted. The
+first write of a following captured plane is made when its beat 1 is accepted,
+and reaches the SRAM at least three edges after that read.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 1.5:1 rectangle (width 1.5 times height) at 56% utilization,
+where utilization is the placed standard-cell and macro area over the core
+area. The core area is::
+
+    core area = (cell area * 1.15 + 8 * 70,849.89 um2) / 0.56
+
+The factor 1.15 covers the clock trees, buffers and repair that the flow adds
+after synthesis. The first estimate takes 32,000 cells of about 17 um2, which is
+544,000 um2, or 625,600 um2 with the factor. With 566,799 um2 of SRAM this gives
+a core of 2.129 mm2, or 1,787 by 1,191 um. The flow recomputes the outline from
+the synthesized cell area, and the outline is fixed at RTL freeze.
+
+8.2 Arrangement
+---------------
+
+The floorplan follows the data flow from west to east, as sketched below.
+
+::
+
+    north: AXI4-Lite pins
+    +-----------------+------------------------------+-----------------+
+    | stream in,      | register file (aclk)         | peak and fit,   |
+    | capture         | live-bin spine, west to east | servo, output   |
+    |                 |                              |                 |
+    | bank 0  (R0)    |                              | bank 4  (R0)    |
+    |== pin channel ==|  LANES bit-sliced lane       |== pin channel ==|
+    | bank 1  (MX)    |  columns, rotation stage 1   | bank 5  (MX)    |
+    | bank 2  (R0)    |  at the channel mouths       | bank 6  (R0)    |
+    |== pin channel ==|                              |== pin channel ==|
+    | bank 3  (MX)    |                              | bank 7  (MX)    |
+    +-----------------+------------------------------+-----------------+
+    west: stream pins      south: clocks, resets, test      east: focus pins
+
+The live-bin broadcast runs from the stream unit along the top of the lane
+region and down each lane column to its two multipliers. The focus result
+crosses above the east column to the output registers at the east edge. Signals
+use Metal1 to Metal5 only. The pins are placed on the edges given in Interface,
+section 1.
+
+8.3 Bank columns
+----------------
+
+Each column holds four banks against its core edge as two face-to-face pairs.
+In the west column bank 0 (R0) stands above bank 1 (MX), and bank 2 (R0) above
+bank 3 (MX). Banks 4 to 7 stand likewise in the east column. The macro's pins
+lie on its lower edge in R0, so both pin rows of a pair face the 80 um channel
+between them.
+
+A column is 4 x 118.78 + 2 x 80 = 635 um tall, against a core height of 1,191
+um. The remaining 556 um of each side holds the stream and capture unit (west)
+and the fit, servo and focus output (east). A channel holds the request, write
+data and output registers of its two banks (216 scan flops, 13,700 um2), their
+hold delay cells (about 2,800 um2, section 10.5) and their clock gates. That is
+about 35% of the channel's 47,700 um2. Each bank's 48-bit bus leaves its channel
+mouth on Metal3 and Metal5 toward the lanes, so no bank bus crosses an SRAM.
+Rotation stage 1 is placed at the mouths.
+
+8.4 Lane columns
+----------------
+
+The lane region between the bank columns is 1,787 - 2 x 596.5 = 594 um wide, or
+about 590 um inside the macro halos. Lane k occupies column k, at a pitch of the
+region's width over LANES, about 84 um at LANES 7. A scan flop is 16.8 um wide,
+so no more than three registers stand side by side (50.4 um), which leaves about
+34 um of the column for the Booth recoders, compressor tree and adders.
+
+The lane's registers are placed in tiers along its column, from top to bottom in
+pipeline order. A tier holds up to three registers at fixed x offsets, with
+bit i on row i of 3.78 um. The tiers of one lane are listed below.
+
++--------+--------------------------------------------------------+----------+
+| Tier   | Registers (bits)                                       | Rows     |
++========+========================================================+==========+
+| 1      | Lane word (48), partial sum (25), partial carry (25)   | 48       |
++--------+--------------------------------------------------------+----------+
+| 2      | Product (25), accumulator (40), score (33)             | 40       |
++--------+--------------------------------------------------------+----------+
+
+The two tiers take 88 rows, or 333 um of the column. The sites are placed by
+``scripts/slice_place.tcl`` and fixed before global placement, and the multiply
+and adder logic is placed around them. ``scripts/slice_report.tcl`` reports
+each register's distance from its site in the routed database, and none may
+exceed 5 um.
+
+9. Power grid
+=============
+
+The grid uses Metal5 straps (horizontal) and TopMetal1 straps (vertical), with a
+core ring on both layers and Metal1 rails along the cell rows. Over each SRAM,
+Metal5 straps cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins,
+and ``VDDARRAY!`` is joined to ``VDD``. The TopMetal1 straps are the block's
+supply pins, and TopMetal2 is left to the chip. The static drop must stay within
+3% of the supply on each rail, measured from the supply pins with the activity of
+the sustained workload.
+
+10. Timing budgets
+==================
+
+10.1 Corners
+------------
+
+The block is timed flat, because it is one level, so this timing is the
+sign-off timing. Each mode is timed at the corners below, with 0.22 ns of setup
+uncertainty, 50 ps of hold uncertainty and a 5% on-chip variation derate, early
+and late, on cells and nets.
+
++----------+----------------------------+--------------------------+------------------+
+| Corner   | Standard cells             | SRAM                     | Checks           |
++==========+============================+==========================+==================+
+| slow     | 1.08 V, 125 C              | 1.08 V, 125 C            | Setup and hold   |
++----------+----------------------------+--------------------------+------------------+
+| fast     | 1.32 V, -40 C              | 1.32 V, -55 C            | Hold             |
++----------+----------------------------+--------------------------+------------------+
+
+The kit characterizes the SRAM's fast view at -55 C and the cells' at -40 C, so
+the fast corner pairs the two.
+
+10.2 Path budgets
+-----------------
+
+The budget of each path class at the slow corner is given below. Port budgets
+count from the mean clock arrival at the block's registers, so the clock tree's
+insertion delay is not part of them.
+
++--------------------------------+--------------------+------------------------------------------+
+| Path                           | Budget             | Derivation                               |
++================================+====================+==========================================+
+| Register to register in        | 7.05 ns            | 7.2727 - 0.22                            |
+| ``clk``                        |                    |                                          |
++--------------------------------+--------------------+------------------------------------------+
+| SRAM clock to output register  | 1.2 ns left        | Section 10.3                             |
+|                                | (estimate)         |                                          |
++--------------------------------+--------------------+------------------------------------------+
+| Bank output register to        | 7.05 ns            | Wire up to about 1 mm from the channel   |
+| rotation stage 1               |                    | mouth                                    |
++--------------------------------+--------------------+------------------------------------------+
+| Rotation stage 1 to lane word  | 7.05 ns            | Three levels of 2-to-1 choice on 48      |
+|                                |                    | bits, spread over the lane region        |
++--------------------------------+--------------------+------------------------------------------+
+| Lane accumulate                | 7.05 ns            | 40-bit add with clear, single-cycle loop |
++--------------------------------+--------------------+------------------------------------------+
+| Between ``clk`` and ``aclk``   | 6.90 ns setup,     | Section 10.4                             |
+|                                | 0.20 ns hold       |                                          |
++--------------------------------+--------------------+------------------------------------------+
+| Stream inputs to first         | 4.15 ns            | 7.2727 - 2.9 outside - 0.22              |
+| register                       |                    |                                          |
++--------------------------------+--------------------+------------------------------------------+
+| ``s_axis_tready`` from clock   | 4.15 ns            | 7.2727 - 2.9 outside - 0.22              |
++--------------------------------+--------------------+------------------------------------------+
+| Focus outputs from clock       | 3.05 ns            | 7.2727 - 4.0 outside - 0.22              |
++--------------------------------+--------------------+------------------------------------------+
+| ``m_focus_ready`` to first     | 3.05 ns            | 7.2727 - 4.0 outside - 0.22              |
+| register                       |                    |                                          |
++--------------------------------+--------------------+------------------------------------------+
+| AXI4-Lite inputs and outputs   | 7.03 ns            | 14.5454 - 7.3 outside - 0.22             |
++--------------------------------+--------------------+------------------------------------------+
+| Scan ports in func             | 0.6 x period -     | 40% of the period of the chain's clock   |
+|                                | 0.22               | outside                                  |
++--------------------------------+--------------------+------------------------------------------+
+| Ports in shift                 | 39.78 ns           | 50 - 10 outside - 0.22                   |
++--------------------------------+--------------------+------------------------------------------+
+| Reset ports to first           | 5.0 ns             | Bound on an asynchronous input, no hold  |
+| synchronizer flop              |                    | check                                    |
++--------------------------------+--------------------+------------------------------------------+
+
+10.3 SRAM read
+--------------
+
+The Liberty gives the macro's clock-to-output at the slow corner as 5.26 to
+5.57 ns over its slew and load table. With the 5% derate the worst case is
+5.85 ns, and 7.2727 - 0.22 - 5.85 = 1.2 ns remains for the output register's
+setup (about 0.3 ns), the wire from the pin and the skew between the macro's
+clock pin and the register. These figures rest on the SRAM's Liberty and are
+estimates until sign-off timing measures them. The macro's input setup times
+are negative at the slow corner, so the paths into the SRAM are limited by hold
+alone (section 10.5).
+
+10.4 Clock-pin skew
+-------------------
+
+The chip may deliver ``clk`` and ``aclk`` up to 150 ps apart. That skew is added
+to the uncertainty of the paths between the two clocks, in both directions,
+which gives 0.22 + 0.15 = 0.37 ns for setup and 0.05 + 0.15 = 0.20 ns for hold.
+Because the ``aclk`` edges coincide with every other ``clk`` edge, the tightest
+setup relation between the clocks is one ``clk`` period, which leaves
+7.2727 - 0.37 = 6.90 ns. Hold is checked at the shared edge with 0.20 ns.
+
+10.5 Hold at the SRAM inputs
+----------------------------
+
+The macro's input hold times are large, as listed below.
+
++----------------+----------------------+----------------------+----------------------+
+| Macro pin      | Slow, sharp edges    | Slow, 0.11 ns clock  | Fast, sharp edges    |
+|                |                      | slew                 |                      |
++================+======================+======================+======================+
+| ``A_ADDR``     | 0.85 ns              | 0.94 ns              | 0.34 ns              |
++----------------+----------------------+----------------------+----------------------+
+| ``A_DIN``      | 1.08 ns              | 1.11 ns              | 0.42 ns              |
++----------------+----------------------+----------------------+----------------------+
+
+A register at the channel launches in about 0.27 ns at the slow corner, so the
+address paths fall short by about 0.7 ns and the data paths by about 0.9 ns,
+with the hold uncertainty and the early derate. Each of the 448 address and data
+paths (8 banks of 8 address and 48 data bits) therefore needs one or two delay
+cells, and ``sg13g2_dlygate4sd3_1`` gives 0.54 to 0.66 ns at the slow corner.
+``A_WEN``, ``A_REN`` and ``A_MEN`` hold for about 0.4 ns and need little or
+none. The cells are reserved in the cell estimate and placed in the pin
+channels. They cannot cost setup, because the input setup times are
+negative. These figures rest on the SRAM's Liberty and are estimates until
+sign-off timing measures them.
