@@ -17,15 +17,25 @@ module zdr_rotate #(
 
   logic                   stage_clk;
   logic                   lane_clk;
-  logic [7:0][47:0]       rotated_by_one;
-  logic [7:0][47:0]       rotated_by_two;
-  logic [LANES-1:0][47:0] rotated_by_four;
+  logic [LANES-1:0][7:0]  lane_select;
+  logic [LANES-1:0][47:0] lane_choice;
 
   logic [7:0][47:0]       stage_word_q;
-  logic [2:0]             stage_rotation_q;
+  logic [LANES-1:0][7:0]  stage_select_q;
   logic                   stage_valid_q;
   logic [LANES-1:0][47:0] lane_word_q;
   logic                   lane_word_valid_q;
+
+  // -- Lane selects -----------------------------------------------------------
+
+  // Lane k takes bank (rotation + k) mod 8. The select is decoded one-hot and
+  // registered per lane, so each lane column drives only its own 48 choices
+  // instead of one select net reaching every lane.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_select[k] = 8'b1 << ((word_rotation + 3'(k)) & 3'h7);
+    end
+  end
 
   // -- Stage 1 ----------------------------------------------------------------
 
@@ -37,24 +47,18 @@ module zdr_rotate #(
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_word_q     <= bank_word;
-    stage_rotation_q <= word_rotation;
+    stage_word_q   <= bank_word;
+    stage_select_q <= lane_select;
   end
 
-  // -- Rotation ---------------------------------------------------------------
+  // -- Choice -----------------------------------------------------------------
 
-  // Word k of the result is stage word (rotation + k) mod 8
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      rotated_by_one[k]  = stage_rotation_q[0] ? stage_word_q[(k + 1) % 8] : stage_word_q[k];
-    end
-
-    for (int k = 0; k < 8; k++) begin
-      rotated_by_two[k]  = stage_rotation_q[1] ? rotated_by_one[(k + 2) % 8] : rotated_by_one[k];
-    end
-
     for (int k = 0; k < LANES; k++) begin
-      rotated_by_four[k] = stage_rotation_q[2] ? rotated_by_two[(k + 4) % 8] : rotated_by_two[k];
+      lane_choice[k] = '0;
+      for (int bank = 0; bank < 8; bank++) begin
+        lane_choice[k] = lane_choice[k] | ({48{stage_select_q[k][bank]}} & stage_word_q[bank]);
+      end
     end
   end
 
@@ -68,7 +72,7 @@ module zdr_rotate #(
   );
 
   always_ff @(posedge lane_clk) begin
-    lane_word_q <= rotated_by_four;
+    lane_word_q <= lane_choice;
   end
 
   // -- Valid pipeline ---------------------------------------------------------
