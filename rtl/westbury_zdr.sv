@@ -5,7 +5,7 @@
 module westbury_zdr
   import zdr_pkg::*;
 #(
-  parameter int LANES = 7
+  parameter int LANES = 8
 ) (
   input  logic clk,
   input  logic aclk,

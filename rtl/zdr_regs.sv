@@ -5,7 +5,7 @@
 module zdr_regs
   import zdr_pkg::*;
 #(
-  parameter int LANES = 7
+  parameter int LANES = 8
 ) (
   input logic aclk,
   input logic reset,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module zdr_rotate #(
-  parameter int LANES = 7
+  parameter int LANES = 8
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# setup.tcl  Westbury-ZDR block settings for every flow stage
+# ----------------------------------------------------------------------------
+
+set design westbury_zdr
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+# Technology and cell views are the platform's, the same files that sign-off
+# reads, so that vias and cell abstracts match its checks.
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell       RM_IHPSG13_1P_256x48_c2_bm_bist
+
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs      [list $sram_dir/lef/$sram_cell.lef]
+
+set slow_cell_lib   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slow_macro_libs [list $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set dont_use_cells       {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Delay cells are left for hold repair
+set synth_dont_use_cells {sg13g2_dlygate* sg13g2_antennanp}
+
+set flop_cell            sg13g2_dfrbpq_1
+set flop_dont_use_args   {-dont_use sg13g2_dfrbp_1 -dont_use sg13g2_dfrbpq_2 -dont_use sg13g2_sdf* -dont_use sg13g2_dl*}
+
+set tie_high_cell        {sg13g2_tiehi L_HI}
+set tie_low_cell         {sg13g2_tielo L_LO}
+
+# Logic budget between flops: the 7.27 ns clock less clock-to-output, setup,
+# uncertainty, derate and about 0.8 ns of placed wire
+set abc_delay_ps         5000
+set abc_driver_cell      sg13g2_buf_4
+set abc_load_ff          6
+
+# Delay-driven mapping with a light structural pass, then gate sizing. Yosys's
+# default script missed the divider by 5.4 ns before placement, and this one
+# met every path with 1.3 ns to spare, for 19% more area before buffers are
+# removed.
+set abc_script           "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site                 CoreSite
+set site_width           0.48
+set row_height           3.78
+
+# Core area = (cell area x growth + macro area) / utilization, at 1.5:1
+set target_utilization   0.56
+set cell_area_growth     1.15
+set core_aspect          1.5
+
+# The core ring sits in this margin. Its offset, two 5 um rings and the 2 um
+# gap take 16.5 um. The margins put the core's corner on the site, row and
+# track grids.
+set core_margin_x        20.16
+set core_margin_y        22.68
+
+# Scan twins, swapped in before the grid is built
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_port     scan_en
+
+# Banks
+set bank_pattern         {g_bank\[([0-9]+)\]\..*u_sram$}
+set bank_channel         80.0
+set macro_halo           10.0
+
+# Pins, by port pattern and edge
+set pin_groups {
+    west  {s_axis_*}
+    east  {m_focus_*}
+    north {s_axil_*}
+    south {clk aclk rst_n aresetn scan_* test_mode}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal4
+
+# Routing layers and tracks
+set min_routing_layer    Metal2
+set max_routing_layer    Metal5
+set track_layers         {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x        0.48
+set track_pitch_y        0.42
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set power_net            VDD
+set ground_net           VSS
+
+set ring_layers          {Metal5 TopMetal1}
+set ring_width           5.0
+set ring_spacing         2.0
+set ring_offset          4.5
+
+set rail_width           0.44
+set strap_layer_low      Metal5
+set strap_layer_high     TopMetal1
+set strap_width_low      1.6
+set strap_width_high     2.2
+set strap_pitch          75.6
+
+# The SRAM supply pins run upright on Metal4. Metal5 straps cross them every
+# 10 um, so both the periphery (VDD!) and the array (VDDARRAY!) are met.
+set sram_strap_width     2.0
+set sram_strap_pitch     20.0
+set sram_strap_offset    4.0
+
+# ----------------------------------------------------------------------------
+# Slice placement
+# ----------------------------------------------------------------------------
+# Tiers run top to bottom in pipeline order. Each entry gives the register's
+# name, with %k for the lane, and the bit stride of one lane in that register
+# (0 where the register belongs to the lane alone).
+set slice_tiers {
+    {
+        {u_rotate.lane_word_q 48}
+    }
+    {
+        {g_lane[%k].u_lane.partial_sum_q   0}
+        {g_lane[%k].u_lane.partial_carry_q 0}
+        {g_lane[%k].u_lane.product_q       0}
+    }
+    {
+        {g_lane[%k].u_lane.accumulator_q 0}
+        {g_lane[%k].u_lane.score_q       0}
+    }
+}
+set slice_flop_width     16.8
+set slice_top_fraction   0.70
+set slice_tier_gap_rows  24
+set slice_tolerance      5.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density        0.62
+set place_pad_left       0
+set place_pad_right      0
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Capacity held back per layer. Keeping Metal2 and Metal3 light shortens
+# detailed routing on this kit.
+set routing_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Per-layer values from the platform's correlation for IHP SG13G2. Metal1's
+# fitted capacitance is negative, so a token positive value stands in for it.
+set layer_rc {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+}
+set via_resistance {
+    Via1    2.0E-3
+    Via2    2.0E-3
+    Via3    2.0E-3
+    Via4    2.0E-3
+    TopVia1 0.4E-3
+    TopVia2 0.22E-3
+}
+set signal_wire_rc {2.07259E-03 1.73072E-04}
+set clock_wire_rc  {2.48603E-03 1.44812E-04}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+set func_sdc             constraints/westbury_zdr_func.sdc
+set flow_free_ports      {scan_en}
+set repair_free_ports    {test_mode}
