@@ -116,9 +116,7 @@ ci-flow: $(BUILD_DIR)/3_1_global.odb
 	$(MAKE) check-floorplan ci-checks PLACED_DB=$(BUILD_DIR)/3_1_global.odb
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) ci-flow
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_global.odb
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -262,7 +262,7 @@ leaves the sticky bits as they are, apart from setting CAPTURE_LOST
 +--------------+----------+------------------+----------+------------------------------------------+
 |              | [15:8]   | VERSION          | RO       | 0x01                                     |
 +--------------+----------+------------------+----------+------------------------------------------+
-|              | [7:0]    | LANES            | RO       | Number of lanes (0x07 at LANES 7)        |
+|              | [7:0]    | LANES            | RO       | Number of lanes (0x08 at LANES 8)        |
 +--------------+----------+------------------+----------+------------------------------------------+
 | COMMAND      | [0]      | CAPTURE_START    | WO       | Writing 1 requests a capture. Reads 0.   |
 +--------------+----------+------------------+----------+------------------------------------------+

@@ -25,12 +25,13 @@ backpressure. The results are bit-exact to the reference model
 
 The block is hardened flat on IHP SG13G2 as one level, and its top module is
 ``westbury_zdr``. The parameter ``LANES`` is the number of correlation lanes and
-so the width of the window. ``LANES`` is 7, pending trial synthesis, and values
-from 5 to 8 are legal. The outline follows the lane count through the cell area
+so the width of the window. Values from 5 to 8 are legal, and ``LANES`` is 8. The outline follows the lane count through the cell area
 (section 8.1).
 
-**Cell count at LANES 7, planned before trial synthesis:** 32,000 cells
-(estimate).
+The plan was 7 lanes and about 32,000 logic cells. Trial synthesis of the full
+RTL with the project's flow gave 28,941 logic cells at ``LANES`` 7 and 31,802 at
+8 (buffers and ties aside), so ``LANES`` is set to 8, the value nearest the
+planned size.
 
 The RTL units are listed below, one module per file.
 
@@ -98,7 +99,7 @@ code saturate (section 2.6).
 | Offset d                     | Q1.10, 11-bit signed           | -512 to 512 (-0.5 to 0.5       |
 |                              |                                | plane)                         |
 +------------------------------+--------------------------------+--------------------------------+
-| Servo error e                | 16-bit signed, 1/1024 plane    | -9,216 to 3,072 at LANES 7     |
+| Servo error e                | 16-bit signed, 1/1024 plane    | -10,752 to 3,584 at LANES 8    |
 +------------------------------+--------------------------------+--------------------------------+
 | Gains KP and KI              | Q2.14, 16-bit signed           | -2.0 to 1.99994                |
 +------------------------------+--------------------------------+--------------------------------+
@@ -567,9 +568,9 @@ Rotation stage 1 is placed at the mouths.
 
 The lane region between the bank columns is 1,787 - 2 x 596.5 = 594 um wide, or
 about 590 um inside the macro halos. Lane k occupies column k, at a pitch of the
-region's width over LANES, about 84 um at LANES 7. A scan flop is 16.8 um wide,
+region's width over LANES, about 74 um at LANES 8. A scan flop is 16.8 um wide,
 so no more than three registers stand side by side (50.4 um), which leaves about
-34 um of the column for the Booth recoders, compressor tree and adders.
+24 um of the column for the Booth recoders, compressor tree and adders.
 
 The lane's registers are placed in tiers along its column, from top to bottom in
 pipeline order. A tier holds up to three registers at fixed x offsets, with
