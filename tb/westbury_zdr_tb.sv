@@ -1498,14 +1498,19 @@ module westbury_zdr_tb;
     axi_write(ADDR_BASE_CODE, 32'h0000_1234, 4'hF, 2, 1, 2);
     check_read(ADDR_BASE_CODE);
 
-    // A read and a write of one register in the same cycle
+    // A read and a write of one register in the same cycle. The slave raises
+    // its write readies one cycle after the valids and its read ready at once,
+    // so the read is offered one cycle later to meet the write at one edge.
     axi_write(ADDR_KP, 32'h0000_0101);
     fork
       axi_write(ADDR_KP, 32'h0000_7E7E);
-      check_read(ADDR_KP);
+      begin
+        axi_step(1);
+        check_read(ADDR_KP);
+      end
     join
     if (last_ar_edge != last_write_edge) begin
-      fail("a read and a write offered together were not taken in the same cycle");
+      fail("the read and the write of one register were not taken at one edge");
     end
     check_read(ADDR_KP);
 
