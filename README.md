@@ -49,7 +49,7 @@ the bench run of `signoff run --only design,bench`).
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's function groups
-(`signoff run signoff/westbury_zdr.toml --only lock,design,bench`), the flow
+(`signoff run signoff/westbury_zdr.toml --only lock,design,bench,mutants`), the flow
 through global placement with the floorplan, scan and constraint checks, the
 floorplan check's self-test on a broken database, and
 `signoff run --early` on the placed database. `.ci/run` calls it.
@@ -59,8 +59,12 @@ floorplan check's self-test on a broken database, and
 inputs changes. `make check-floorplan` and `make slice-report` read the placed
 database.
 
-Mutants and coverage are not part of CI yet: mutants join once every bench run
-passes, and coverage at RTL freeze. `make signoff`, the full rebuild to GDS
+All eleven bench runs pass. Mutants run in CI: 29 of 30 over all modules and
+19 of 20 in control logic were caught in the last run. The two survivors are
+bank 6's term in the OR of the banks' read-valid bits (every bank reads in the
+same cycle at `LANES` 8, so no test can tell it apart) and bank 0's
+request-valid register reset to 1 (one extra SRAM read after reset, whose word
+no lane takes). Coverage joins CI at RTL freeze. `make signoff`, the full rebuild to GDS
 with the whole sign-off run, is not written yet.
 
 ## Tools
