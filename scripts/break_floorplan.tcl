@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # break_floorplan.tcl  Known-bad copy of a placed database
 # ----------------------------------------------------------------------------
-# Flips bank 0 and moves the first stream pin to the east edge, so that
+# Flips bank 0, moves the first stream pin to the east edge and ends scan
+# chain 3 on the core reset synchronizer's first stage, so that
 # check_floorplan.tcl can be seen to fail. Reads PLACED_DB, writes BROKEN_DB.
 
 read_db $::env(PLACED_DB)
@@ -32,5 +33,11 @@ set y     [$box yMin]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $depth}]
 puts "Moved pin [$bterm getName] to the east edge"
+
+set scan_out [$block findBTerm {scan_out[3]}]
+set first    [$block findInst u_core_reset.first_stage_q]
+$scan_out disconnect
+$scan_out connect [[$first findITerm Q] getNet]
+puts "Moved scan_out\[3\] to [$first getName]"
 
 write_db $::env(BROKEN_DB)

@@ -30,6 +30,9 @@ set die  [$block getDieArea]
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area   [expr {double([$core dx]) * [$core dy]}]
@@ -189,6 +192,120 @@ foreach inst [$block getInsts] {
     }
 }
 pass "$flops scan flops"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is traced back from its scan_out port through buffers and scan
+# data pins to its scan_in port.
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list cell $iterm]
+        }
+    }
+    return [list none ""]
+}
+
+proc chain_clock {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        } elseif {$kind ne "cell"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            set input [$inst findITerm $::clock_gate_clock_pin]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set chain_names  [dict create]
+set chain_counts [dict create]
+set on_chain     0
+set chain_index  0
+foreach {clock count} $scan_chains {
+    for {set n 0} {$n < $count} {incr n} {
+        set bterm [$block findBTerm "scan_out\[$chain_index\]"]
+        set net   [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        set flops_on {}
+        set result ""
+        for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
+            lassign [driver_of $net] kind driver
+            if {$kind eq "port"} {
+                set result $driver
+                break
+            } elseif {$kind ne "cell"} {
+                break
+            }
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $scan_flops && [[$driver getMTerm] getName] eq "Q"} {
+                lappend flops_on $inst
+                set net [[$inst findITerm SCD] getNet]
+            } elseif {[$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        set length [llength $flops_on]
+        set failures_before $failures
+        if {$result ne "scan_in\[$chain_index\]"} {
+            fail "chain $chain_index from scan_out\[$chain_index\] does not reach scan_in\[$chain_index\] ($length flops traced)"
+        }
+        foreach inst $flops_on {
+            set flop_clock [chain_clock [[$inst findITerm CLK] getNet]]
+            if {$flop_clock ne $clock} {
+                fail "chain $chain_index: [$inst getName] is clocked by '$flop_clock', not $clock"
+                break
+            }
+        }
+        if {$length > 0} {
+            set last [lindex $flops_on 0]
+            foreach pattern $scan_chain_leaders {
+                if {[string match *first_stage_q $pattern] && [string match $pattern [$last getName]]} {
+                    fail "chain $chain_index ends on synchronizer first stage [$last getName]"
+                }
+            }
+        }
+        if {$failures == $failures_before} {
+            pass "chain $chain_index on $clock: $length flops"
+        }
+        dict lappend chain_counts $clock $length
+        incr on_chain $length
+        incr chain_index
+    }
+}
+
+if {$on_chain == $flops} {
+    pass "all $flops scan flops on chains"
+} else {
+    fail "$on_chain of $flops scan flops on chains"
+}
+
+dict for {clock lengths} $chain_counts {
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest == 0 || ($longest - $shortest) > $scan_balance * $longest} {
+        fail "$clock chains range from $shortest to $longest flops, beyond [expr {round(100 * $scan_balance)}]%"
+    } else {
+        pass "$clock chains balanced: $shortest to $longest flops"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-step signoff-function signoff run signoff/$design.toml --only lock,design,bench,mutants --out $out/signoff
+step signoff-function signoff run signoff/$design.toml --only lock,design,bench,mutants,coverage --out $out/signoff
 step flow             make ci-flow
 step floorplan-self   make check-floorplan-selftest PLACED_DB=build/$design/3_1_global.odb
 step signoff-early    signoff run signoff/$design.toml --early build/$design/3_1_global.odb

@@ -19,6 +19,9 @@ set table [open $::env(SLICE_SITES)]
 gets $table
 puts [format "%-48s %10s %10s %10s" instance x_um y_um moved_um]
 while {[gets $table line] >= 0} {
+    if {[string trim $line] eq ""} {
+        continue
+    }
     lassign [split $line \t] name x y orient
     set inst [$block findInst $name]
     incr checked
@@ -41,6 +44,8 @@ close $table
 
 puts [format "Slice registers: %d, missing %d, beyond %.1f um %d, largest displacement %.3f um" \
     $checked $missing $slice_tolerance $displaced $worst]
-if {$missing > 0 || $displaced > 0} {
+if {$checked == 0 || $missing > 0 || $displaced > 0} {
+    puts "slice_report: failed"
     exit 1
 }
+puts "slice_report: all slice registers within [format %.1f $slice_tolerance] um of their sites"

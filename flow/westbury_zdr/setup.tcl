@@ -19,6 +19,8 @@ set macro_lefs      [list $sram_dir/lef/$sram_cell.lef]
 
 set slow_cell_lib   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set slow_macro_libs [list $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_cell_lib   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_macro_libs [list $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -52,9 +54,10 @@ set site                 CoreSite
 set site_width           0.48
 set row_height           3.78
 
-# Core area = (cell area x growth + macro area) / utilization, at 1.5:1
+# Core area = (cell area x growth + macro area) / utilization, at 1.5:1. Scan
+# wiring, the trees and repair grew the cell area by 19.5% in run R1.
 set target_utilization   0.56
-set cell_area_growth     1.15
+set cell_area_growth     1.20
 set core_aspect          1.5
 
 # The core ring sits in this margin. Its offset, two 5 um rings and the 2 um
@@ -72,9 +75,17 @@ set scan_twins {
 }
 set scan_enable_port     scan_en
 
+# Chains per clock, in scan port order: scan_in[0] to [6] on clk, [7] on aclk
+set scan_chains          {clk 7 aclk 1}
+set scan_chain_leaders   {*first_stage_q *second_stage_q}
+set scan_band            20.0
+set scan_balance         0.10
+set clock_gate_cell      sg13g2_slgcp_1
+set clock_gate_clock_pin CLK
+
 # Banks
 set bank_pattern         {g_bank\[([0-9]+)\]\..*u_sram$}
-set bank_channel         80.0
+set bank_channel         90.0
 set macro_halo           10.0
 
 # Pins, by port pattern and edge
@@ -154,13 +165,28 @@ set place_pad_right      0
 # Global routing
 # ----------------------------------------------------------------------------
 # Capacity held back per layer. Keeping Metal2 and Metal3 light shortens
-# detailed routing on this kit.
+# detailed routing on this kit. With 80 um channels the mouth of the west
+# upper channel overflowed at 0.50 on Metal3 (run R1) and at 0.35 (run R2).
 set routing_adjustments {
-    Metal2 0.65
-    Metal3 0.50
-    Metal4 0.15
-    Metal5 0.15
+    Metal2 0.50
+    Metal3 0.30
+    Metal4 0.10
+    Metal5 0.10
 }
+
+# ----------------------------------------------------------------------------
+# Antennas, fill and stream-out
+# ----------------------------------------------------------------------------
+set antenna_diode        sg13g2_antennanp
+
+# No decap in the fill
+set filler_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set klayout_tech         $platform_dir/sg13g2.lyt
+set klayout_layer_map    $platform_dir/sg13g2.map
+set cell_gds             $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds            [list $sram_dir/gds/$sram_cell.gds]
+set extraction_rules     $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Parasitics
