@@ -21,7 +21,7 @@ export DESIGN LANES THREADS BUILD_DIR FLOW_DIR RTL_FILES
 # save_image renders without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan global-place place cts global-route route final gds signoff \
+.PHONY: all synth floorplan global-place place cts global-route route eco final gds views picture signoff \
         scan-sim scan-sim-selftest reset-xsim reset-xsim-selftest clock-report utilization-report \
         clock-report-selftest utilization-report-selftest slice-report-selftest check-floorplan slice-report \
         check-floorplan-selftest ci-checks ci-flow ci clean-flow FORCE
@@ -59,7 +59,13 @@ CTS_INPUTS       := $(BUILD_DIR)/3_place.odb $(COMMON_FILES) $(FUNC_SDC) \
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(COMMON_FILES) $(FUNC_SDC) \
                     $(FLOW_DIR)/lib/global_route.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(FLOW_DIR)/lib/reports.tcl
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(COMMON_FILES) $(FLOW_DIR)/lib/detail_route.tcl
-FINISH_INPUTS    := $(BUILD_DIR)/5_route.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/reports.tcl
+ECO_INPUTS       := $(BUILD_DIR)/5_route.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl \
+                    $(FLOW_DIR)/lib/extract.tcl \
+                    $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
+ECO2_INPUTS      := $(BUILD_DIR)/5_3_eco.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl \
+                    $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
+FINISH_INPUTS    := $(BUILD_DIR)/5_4_eco.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/finish.tcl \
+                    $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
 
 $(STAMP_DIR)/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES))
@@ -82,7 +88,13 @@ $(STAMP_DIR)/grt: $(BUILD_DIR)/4_cts.odb FORCE
 $(STAMP_DIR)/route: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
-$(STAMP_DIR)/finish: $(BUILD_DIR)/5_route.odb FORCE
+$(STAMP_DIR)/eco: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(STAMP_DIR)/eco2: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(ECO2_INPUTS))
+
+$(STAMP_DIR)/finish: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 FORCE:
@@ -110,6 +122,20 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt
 
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) -log $(BUILD_DIR)/5_2_route.log $(FLOW_DIR)/lib/detail_route.tcl
+
+# Two rounds: the second sees the parasitics of the nets that the first
+# routed again, which the first could only estimate.
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
+	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
+
+$(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2
+	EXTRACT_DB=$(BUILD_DIR)/5_3_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 # The final netlist, DEF and SPEF come with the final database
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish
@@ -145,8 +171,29 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 global-route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# LEF and Liberty at each corner, each corner in a session of its own, with
+# the GDS, final netlist, SPEF and functional SDC beside them.
+VIEWS_DIR := $(BUILD_DIR)/views
+
+views: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	CORNER=slow $(OPENROAD) -log $(VIEWS_DIR)/slow.log $(FLOW_DIR)/lib/views.tcl
+	CORNER=fast $(OPENROAD) -log $(VIEWS_DIR)/fast.log $(FLOW_DIR)/lib/views.tcl
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc scripts/slice_place.tcl $(VIEWS_DIR)/
+
+# The README's layout picture, reduced from the final stage's image
+picture: $(BUILD_DIR)/6_final.odb
+	convert $(BUILD_DIR)/6_final.png -resize 800x -colors 64 PNG8:runs/$(DESIGN)_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -91,7 +91,8 @@ synchronous to the clock named, and the rising edge is the active one.
 | ``scan_in``          | in    | 8      | south  | both     | Chain inputs, bits 0 to 6 on         |
 |                      |       |        |        |          | ``clk``, bit 7 on ``aclk``           |
 +----------------------+-------+--------+--------+----------+--------------------------------------+
-| ``scan_out``         | out   | 8      | south  | both     | Chain outputs, as ``scan_in``        |
+| ``scan_out``         | out   | 8      | south  | both     | Chain outputs, as ``scan_in``.       |
+|                      |       |        |        |          | Defined in shift mode only           |
 +----------------------+-------+--------+--------+----------+--------------------------------------+
 
 2. Stream input

@@ -368,9 +368,10 @@ on an edge of its clock, and a register that the other clock reads changes
 only on an edge. Data registers whose meaning is carried by a valid bit have no
 reset.
 
-While ``test_mode`` is 1 the domain reset is taken straight from the port. This
-keeps the domain out of reset while a scan shift passes through the
-synchronizer flops.
+While ``test_mode`` is 1 the domain reset is taken straight from the port, so
+the tester controls it in capture cycles, whatever was shifted into the
+synchronizer flops. During shift every flop loads its scan input, so no reset
+can act there.
 
 A domain is in reset while its domain reset is asserted. What its ports do then
 and after release is given in Interface, section 7.
@@ -438,8 +439,8 @@ core without the ``aclk`` side seeing it, and is outside this specification.
 =======
 
 The block has full scan. Every flop is replaced by its scan twin from the
-``sg13g2_sdfrbpq`` family, and the chains are stitched after placement in the
-order that placement gives. There are eight chains, each within one clock
+``sg13g2_sdfrbpq`` family at the floorplan, and the chains are stitched after
+global placement by location. There are eight chains, each within one clock
 domain, as below.
 
 +------------+----------+----------------------+------------------------------------------+
@@ -451,6 +452,14 @@ domain, as below.
 | 7          | aclk     | ``scan_in[7]``,      | All ``aclk`` flops (about a tenth of the |
 |            |          | ``scan_out[7]``      | flops of ``clk``)                        |
 +------------+----------+----------------------+------------------------------------------+
+
+The flops of a clock are cut into strips of equal count from west to east, one
+strip a chain. A chain climbs the west half of its strip in rows of 20 um and
+comes back down the east half, so it starts and ends near the scan pins on the
+south edge. Each reset synchronizer leads its domain's first chain, first stage
+ahead of second, so no chain ends on a first stage and a first stage feeds only
+its own second stage. Each chain ends on a data register without a reset, so
+``scan_out`` is defined in shift mode only.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 20 MHz and
 the resets are held inactive. ``test_mode`` opens the clock gates and takes
@@ -510,13 +519,20 @@ The outline is a 1.5:1 rectangle (width 1.5 times height) at 56% utilization,
 where utilization is the placed standard-cell and macro area over the core
 area. The core area is::
 
-    core area = (cell area * 1.15 + 8 * 70,849.89 um2) / 0.56
+    core area = (cell area * 1.20 + 8 * 70,849.89 um2) / 0.56
 
-The factor 1.15 covers the clock trees, buffers and repair that the flow adds
-after synthesis. The first estimate takes 32,000 cells of about 17 um2, which is
-544,000 um2, or 625,600 um2 with the factor. With 566,799 um2 of SRAM this gives
-a core of 2.129 mm2, or 1,787 by 1,191 um. The flow recomputes the outline from
-the synthesized cell area, and the outline is fixed at RTL freeze.
+The cell area is that of the synthesized netlist after scan replacement and
+before the clock trees, 560,878 um2 for this RTL. The factor 1.20 covers the
+clock trees, hold and setup repair, antenna diodes and scan wiring buffers that
+the flow adds after synthesis, and is the growth measured from the synthesized
+to the routed netlist in the first complete pass (run R1 in the run record gave
+670,103 um2 after the trees, a factor of 1.195). With 566,799 um2 of SRAM this
+gives a core of 2.209 mm2, or 1,820.16 by 1,213.38 um on the site and row grids,
+inside a die of 1,860.48 by 1,258.74 um.
+
+The first estimate of the plan took 32,000 cells of about 17 um2 and a factor of
+1.15, for a core of 1,787 by 1,191 um. The outline above replaces it and is
+fixed at RTL freeze (section 11).
 
 8.2 Arrangement
 ---------------
@@ -551,24 +567,29 @@ section 1.
 Each column holds four banks against its core edge as two face-to-face pairs.
 In the west column bank 0 (R0) stands above bank 1 (MX), and bank 2 (R0) above
 bank 3 (MX). Banks 4 to 7 stand likewise in the east column. The macro's pins
-lie on its lower edge in R0, so both pin rows of a pair face the 80 um channel
+lie on its lower edge in R0, so both pin rows of a pair face the 90 um channel
 between them.
 
-A column is 4 x 118.78 + 2 x 80 = 635 um tall, against a core height of 1,191
-um. The remaining 556 um of each side holds the stream and capture unit (west)
+A column is 4 x 118.78 + 2 x 90 = 655 um tall, against a core height of 1,213
+um. The remaining 558 um of each side holds the stream and capture unit (west)
 and the fit, servo and focus output (east). A channel holds the request, write
 data and output registers of its two banks (216 scan flops, 13,700 um2), their
 hold delay cells (about 2,800 um2, section 10.5) and their clock gates. That is
-about 35% of the channel's 47,700 um2. Each bank's 48-bit bus leaves its channel
+about 31% of the channel's 53,700 um2. Each bank's 48-bit bus leaves its channel
 mouth on Metal3 and Metal5 toward the lanes, so no bank bus crosses an SRAM.
-Rotation stage 1 is placed at the mouths.
+Rotation stage 1 is placed at the mouths. The channel was 80 um in the plan.
+Global routing then overflowed at the mouth of the west upper channel, where the
+bank buses, the rotation stage and the stream unit meet (runs R1 and R2), so the
+channel is 90 um.
+
+
 
 8.4 Lane columns
 ----------------
 
-The lane region between the bank columns is 1,787 - 2 x 596.5 = 594 um wide, or
-about 590 um inside the macro halos. Lane k occupies column k, at a pitch of the
-region's width over LANES, about 74 um at LANES 8. A scan flop is 16.8 um wide,
+The lane region between the bank columns is 1,820 - 2 x 596.5 = 627 um wide, or
+about 607 um inside the macro halos. Lane k occupies column k, at a pitch of the
+region's width over LANES, about 76 um at LANES 8. A scan flop is 16.8 um wide,
 so no more than three registers stand side by side (50.4 um), which leaves about
 24 um of the column for the Booth recoders, compressor tree and adders.
 
@@ -717,3 +738,37 @@ none. The cells are reserved in the cell estimate and placed in the pin
 channels. They cannot cost setup, because the input setup times are
 negative. These figures rest on the SRAM's Liberty and are estimates until
 sign-off timing measures them.
+
+11. Implementation
+==================
+
+11.1 Clock trees
+----------------
+
+``clk`` and ``aclk`` each get a tree of their own from ``sg13g2_buf_16``,
+``sg13g2_buf_8`` and ``sg13g2_buf_4`` cells, with leaf clusters of at most 8
+sinks, because the kit's Liberty limits every net to a fanout of 8. The clock
+gates are sinks of their register tree, and each gated branch gets its own
+subtree. The SRAM clock pins are taken off the clock net while the trees are
+built and then hung on the nearest ungated ``clk`` leaf with a free load, so
+that the banks are clocked with their registers and no clock gate can stop
+them. After the trees are built, the mean register arrival of ``aclk`` is
+brought within half a buffer delay of that of ``clk`` by buffers at its root,
+and the SDC is read again, which moves the port budgets onto the mean arrival.
+Setup and hold are then repaired at the slow and the fast corner together.
+
+11.2 Closure on the routed database
+-----------------------------------
+
+The last setup, hold and capacitance misses are repaired on the routed
+database by a scripted ECO stage. The parasitics are extracted with the kit's
+rules in a session of their own, and their capacitance is scaled by 1.12 for
+the slow corner and by 0.88 for the fast corner. Every port that switches gets
+a buffer, and only the nets whose pins changed are routed again.
+
+11.3 RTL freeze
+---------------
+
+The RTL is frozen from the commit that lands the first routed block (the
+README names it). From then on an RTL change needs a reason from a report, a
+review or a failing test. The outline of section 8.1 is fixed with it.

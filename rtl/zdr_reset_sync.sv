@@ -18,8 +18,9 @@ module zdr_reset_sync (
     second_stage_q <= first_stage_q;
   end
 
-  // In test mode the reset is taken straight from the port. Shifting through
-  // the synchronizer flops would otherwise clear the domain in mid-shift.
+  // In test mode the reset is taken straight from the port, so the tester
+  // controls it in capture cycles rather than the bits shifted into the
+  // synchronizer flops.
   assign reset = test_mode ? ~reset_n : ~second_stage_q;
 
 endmodule

@@ -5,7 +5,8 @@
 
 lassign $argv netlist_file chains_file bench_file
 set top         westbury_zdr
-set scan_master sg13g2_sdfrbpq_1
+# Any drive strength of the scan flop, since repair resizes some
+set scan_master {sg13g2_sdfrbpq?_[0-9]+}
 
 # ----------------------------------------------------------------------------
 # Netlist ports and scan flops
@@ -73,7 +74,7 @@ while {[gets $handle line] >= 0} {
     }
     set instance [string map {\\ {}} $instance]
     if {![dict exists $netlist_flops $instance]} {
-        puts stderr "listed instance $instance is not a $scan_master in the netlist"
+        puts stderr "listed instance $instance is not a scan flop in the netlist"
         incr errors
     }
     if {[dict exists $listed $instance]} {

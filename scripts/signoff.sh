@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 design=westbury_zdr
 build=build/$design
-threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-12}
 failed=()
 
 step() {
@@ -23,7 +23,7 @@ step() {
 }
 
 # Sign-off command, every group and both modes
-step signoff signoff run signoff/$design.toml -j "$threads" --record
+step signoff signoff run signoff/$design.toml -j "$jobs" --record
 
 # Own checks on the final database and netlist
 step scan-sim           make scan-sim NETLIST=$build/6_final.v

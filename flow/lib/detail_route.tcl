@@ -13,15 +13,22 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build_dir/5_2_route_first.odb
 
-# Antennas left by the router get diodes and one more routing pass
+# ----------------------------------------------------------------------------
+# Antennas left by the router
+# ----------------------------------------------------------------------------
+# Diodes need free sites, so the fill is taken out for the repair and put
+# back before the router mends the changed nets.
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
-    repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
     check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 }
 global_connect

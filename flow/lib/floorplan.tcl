@@ -61,6 +61,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/$design/floorplan.tcl
 
+# Rows under the banks go, so that no rail or filler crosses a bank's own
+# Metal1
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

@@ -1,7 +1,36 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Westbury-ZDR ECO settings
+# eco.tcl  Westbury-ZDR timing ECO and extraction settings
 # ----------------------------------------------------------------------------
 
-# An ECO works on the frozen routed database and leaves it unchanged
-set eco_base_db  6_final.odb
-set eco_patches  {}
+# The last setup and hold misses are repaired on the routed database with
+# extracted parasitics, and only the nets that the repair touches are routed
+# again.
+set eco_setup_margin  0.10
+set eco_hold_margin   0.08
+
+# Routed nets that the repair splits are estimated until they are routed, so
+# capacitance keeps a margin. The SRAM outputs' limit binds at the typical
+# corner, which the ECO loads as well.
+set eco_corners       {slow typ fast}
+set eco_cap_margin    15
+set eco_slew_margin   10
+set typ_cell_lib      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set typ_macro_libs    [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib]
+
+# Extraction from the routed database uses the kit's rules, and the
+# technology LEF's resistance per cut in ohms, which the estimate values of
+# the earlier stages replace in the database. The rules are nominal, so the
+# corners scale their capacitance as sign-off's maximum and minimum RC do.
+# Without the scaling the worst setup path read 0.35 ns better than
+# sign-off's (run R3).
+set extraction_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {
+    Cont    22.0
+    Via1    20.0
+    Via2    20.0
+    Via3    20.0
+    Via4    20.0
+    TopVia1 4.0
+    TopVia2 2.2
+}
+set eco_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
