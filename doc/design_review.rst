@@ -139,3 +139,61 @@ now covers.
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 
 Later work that changes the architecture gets the same review.
+
+3. Coverage in the first routed pass
+====================================
+
+Each finding was covered as below in run R6, the first complete pass from RTL
+to GDS (Run record, runs R1 to R6).
+
++--------+--------------------------------------------------------------------+
+| No.    | What ran, and its result                                           |
++========+====================================================================+
+| DR-1   | ``+test=context`` passes in every bench run of the sign-off        |
+|        | command, on the RTL and on both netlists (``gatesim``).            |
++--------+--------------------------------------------------------------------+
+| DR-2   | ``make scan-sim`` shifts a pattern through all eight chains of the |
+|        | final netlist with the resets inactive, from three start states,   |
+|        | and every chain passes. Because every reset is synchronous, a      |
+|        | reset cannot act during shift at all, and a copy of the placed     |
+|        | netlist with the test-mode bypass removed also shifted correctly.  |
+|        | The run therefore shows that the chains load, not that the bypass  |
+|        | is needed for it.                                                  |
++--------+--------------------------------------------------------------------+
+| DR-3   | ``+test=servo`` and ``+test=core_reset`` pass.                     |
++--------+--------------------------------------------------------------------+
+| DR-4   | ``+test=full_scale`` passes.                                       |
++--------+--------------------------------------------------------------------+
+| DR-5   | ``+test=reset_sweep`` passes, and the sign-off crossing check      |
+|        | finds only the two listed reset synchronizers.                     |
++--------+--------------------------------------------------------------------+
+| DR-6   | All 1,480 slice registers are on their sites in the routed         |
+|        | database (largest displacement 0.000 um, ``make slice-report``).   |
++--------+--------------------------------------------------------------------+
+| DR-7   | The CI floorplan check traces seven ``clk`` chains of 557 to 559   |
+|        | flops and one ``aclk`` chain of 149, none ending on a              |
+|        | synchronizer's first stage.                                        |
++--------+--------------------------------------------------------------------+
+| DR-8   | Sign-off hold slack is positive in both modes at the slow, typical |
+|        | and fast corners (the README gives the figures).      |
++--------+--------------------------------------------------------------------+
+| DR-9   | Utilization is 56.4% of a 1,820.16 by 1,213.38 um core at 1.5:1    |
+|        | (``make utilization-report``).                                     |
++--------+--------------------------------------------------------------------+
+
+The runs also found two faults of the floorplan, fixed as below.
+
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| No.    | Failing case                         | Severity  | Fix                            | Covered by               |
++========+======================================+===========+================================+==========================+
+| RF-1   | With 80 um channels the mouth of the | medium    | The channels are 90 um         | Global route of R3 to R6 |
+|        | west upper channel overflowed in     |           | (Specification, section 8.3).  | with no overflow         |
+|        | global routing (61 edges in R1, 15   |           |                                |                          |
+|        | in R2).                              |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| RF-2   | The core rows ran under the banks,   | high      | The rows under each bank and   | Sign-off DRC and LVS of  |
+|        | so the Metal1 rails crossed each     |           | its halo are cut before the    | R4 and R6                |
+|        | bank's own Metal1: 114,216 DRC       |           | grid is built.                 |                          |
+|        | markers and 188,956 LVS faults in    |           |                                |                          |
+|        | R3.                                  |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+

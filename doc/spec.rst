@@ -764,11 +764,13 @@ The last setup, hold and capacitance misses are repaired on the routed
 database by a scripted ECO stage. The parasitics are extracted with the kit's
 rules in a session of their own, and their capacitance is scaled by 1.12 for
 the slow corner and by 0.88 for the fast corner. Every port that switches gets
-a buffer, and only the nets whose pins changed are routed again.
+a buffer, and only the nets whose pins changed are routed again. The stage
+runs twice, so that the second round sees the extracted wires of the nets that
+the first round routed again, which the first could only estimate.
 
 11.3 RTL freeze
 ---------------
 
-The RTL is frozen from the commit that lands the first routed block (the
-README names it). From then on an RTL change needs a reason from a report, a
+The RTL is frozen from the commit that lands the first routed block, run R6
+(the README names it). From then on an RTL change needs a reason from a report, a
 review or a failing test. The outline of section 8.1 is fixed with it.
