@@ -23,6 +23,7 @@ module zdr_peak_fit #(
 
   localparam logic [2:0]  DIVIDE_CYCLES = 3'd6;
   localparam logic [15:0] ERROR_CENTRE  = 16'(512 * (LANES - 1));
+  localparam logic [15:0] ERROR_ORIGIN  = 16'(0) - ERROR_CENTRE;
 
   // Below every reachable score, so that a missing lane never wins
   localparam logic [32:0] SCORE_FLOOR = {1'b1, 32'd0};
@@ -102,7 +103,9 @@ module zdr_peak_fit #(
   logic [32:0]        divisor_q;
   logic [11:0]        quotient_q;
   logic               offset_negative_q;
-  logic signed [15:0] error_base_q;
+  // The error base is a whole number of planes plus a constant half plane,
+  // so only its upper bits are held
+  logic [15:10]       error_base_q;
   logic               result_valid_q;
   logic signed [10:0] result_offset_q;
   logic signed [15:0] result_error_q;
@@ -256,7 +259,7 @@ module zdr_peak_fit #(
       divisor_q         <= curvature;
       quotient_q        <= 12'd0;
       offset_negative_q <= slope_up[33];
-      error_base_q      <= $signed({plane_step, 10'd0}) - $signed(ERROR_CENTRE);
+      error_base_q      <= plane_step + ERROR_ORIGIN[15:10];
     end else if (divide_busy_q) begin
       remainder_q <= divide_next[35:2];
       quotient_q  <= {quotient_q[9:0], divide_next[1:0]};
@@ -276,7 +279,7 @@ module zdr_peak_fit #(
   always_ff @(posedge clk) begin
     if (divide_done_q) begin
       result_offset_q <= offset;
-      result_error_q  <= error_base_q + 16'(offset);
+      result_error_q  <= {error_base_q, ERROR_ORIGIN[9:0]} + 16'(offset);
       result_lane_q   <= best_lane_q;
       result_edge_q   <= best_edge_q;
     end

@@ -88,3 +88,10 @@ max = 256
 [[goal]]
 figure = "bench_focus_latency_cycles"
 max = 30
+
+# Outline at RTL freeze: routed cell area 678,177 um2 and SRAM area 566,799 um2
+# at 56% utilization give a 2,223,171 um2 core, 1,826.1 x 1,217.4 um at 1.5:1,
+# and a die of 2,356,920 um2 with a 20.16 um (x) and 22.68 um (y) core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 2356920

@@ -27,6 +27,16 @@ foreach pattern [concat $dont_use_cells $synth_dont_use_cells] {
 read_slang -j $::env(THREADS) --ignore-assertions --top $design -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Replicated registers keep their copies. Word reduction would narrow a
+# register whose bits share one input whatever its keep attribute, so it is
+# left off the registers in the coarse steps below.
+yosys proc
+check
+yosys flatten
+foreach pattern $synth_keep_registers {
+    setattr -set keep 1 w:$pattern %ci1 t:*dff* %i
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
@@ -34,7 +44,20 @@ hierarchy -check -top $design
 # unit ripples and the wide subtracts and adds here must settle in a cycle.
 # The generic ABC pass is skipped because it turned those trees back into
 # ripple chains before the kit mapping could see them.
-synth -flatten -top $design -run :fine
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce t:*dff* %n
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap
+opt_clean
 synth -top $design -noabc -run fine:check -extra-map +/choices/sklansky.v
 
 # Split multi-bit registers so that every flop can take its own bit's name
