@@ -23,8 +23,8 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth floorplan global-place place cts global-route route eco final gds views picture signoff \
         scan-sim scan-sim-selftest reset-xsim reset-xsim-selftest clock-report utilization-report \
-        clock-report-selftest utilization-report-selftest slice-report-selftest check-floorplan slice-report \
-        check-floorplan-selftest ci-checks ci-flow ci clean-flow FORCE
+        clock-report-selftest utilization-report-selftest slice-report-selftest check-floorplan slice-report electrical-report \
+        check-floorplan-selftest ci-checks ci-flow ci clean-flow antenna-strict antenna-strict-selftest FORCE
 
 # A failed stage leaves no output behind
 .DELETE_ON_ERROR:
@@ -128,13 +128,13 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
 	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco \
+	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 $(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2
 	EXTRACT_DB=$(BUILD_DIR)/5_3_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco \
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_BUFFER_PORTS=0 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 # The final netlist, DEF and SPEF come with the final database
@@ -178,18 +178,107 @@ gds: $(BUILD_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# LEF and Liberty at each corner, each corner in a session of its own, with
-# the GDS, final netlist, SPEF and functional SDC beside them.
-VIEWS_DIR := $(BUILD_DIR)/views
+# Corner parasitics first, then each mode's SDC, flattened so that it needs
+# no file of the sign-off installation, then each corner's timing views in
+# a session of its own, the abstract and the netlists. The pin table of the
+# integration notes is written from the abstract.
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+LAYER_MAP    := $(PLATFORM_DIR)/sg13g2.map
 
 views: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	CORNER=slow $(OPENROAD) -log $(VIEWS_DIR)/slow.log $(FLOW_DIR)/lib/views.tcl
-	CORNER=fast $(OPENROAD) -log $(VIEWS_DIR)/fast.log $(FLOW_DIR)/lib/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_DIR)/slice/$(DESIGN)
+	tclsh scripts/views_spef.tcl $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN)
+	for mode in func shift; do \
+	    MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/sdc_$$mode.log scripts/handoff_sdc.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/$$corner.log $(FLOW_DIR)/lib/views.tcl || exit 1; \
+	done
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/abstract.log scripts/views_abstract.tcl
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc scripts/slice_place.tcl $(VIEWS_DIR)/
+	cp $(BUILD_DIR)/scan_chains.tsv $(VIEWS_DIR)/$(DESIGN)_scan_chains.tsv
+	cp scripts/slice_place.tcl scripts/slice_report.tcl $(BUILD_DIR)/slice_sites.tsv $(VIEWS_DIR)/slice/
+	cp $(BLOCK_SETUP) $(VIEWS_DIR)/slice/$(DESIGN)/setup.tcl
+	python3 scripts/handoff_pin_table.py $(VIEWS_DIR)/$(DESIGN).lef doc/integration_pins.rst
+
+# ----------------------------------------------------------------------------
+# Chip-level read-back
+# ----------------------------------------------------------------------------
+# Reads the views of make views as the chip integrator will: the wrapper of
+# tests/cases, timed with the block's abstract and Liberty in OpenROAD and
+# with its netlist and parasitics in sta, compared port by port at every
+# corner; the hand-off SDC read alone; the abstract checked against the GDS;
+# and the slice report run from the views folder.
+READBACK_DIR := $(BUILD_DIR)/readback
+WRAPPER      := tests/cases/chip_wrapper.v
+WRAPPER_SDC  := tests/cases/chip_wrapper.sdc
+STA          := sta -no_splash -exit
+READBACK_ENV := VIEWS_DIR=$(VIEWS_DIR) WRAPPER=$(WRAPPER) WRAPPER_SDC=$(WRAPPER_SDC)
+
+.PHONY: readback readback-selftest lef-gds-check lef-gds-check-selftest slice-handoff
+
+readback: lef-gds-check slice-handoff
+	@mkdir -p $(READBACK_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    tclsh scripts/readback_spef.tcl $(VIEWS_DIR)/$(DESIGN)_$$corner.spef $(READBACK_DIR)/wrapper_$$corner.spef \
+	        || status=1; \
+	    $(READBACK_ENV) VIEW=liberty CORNER=$$corner SLACKS=$(READBACK_DIR)/liberty_$$corner.tsv \
+	        $(OPENROAD) -log $(READBACK_DIR)/liberty_$$corner.log scripts/readback_time.tcl > /dev/null || status=1; \
+	    $(READBACK_ENV) VIEW=flat CORNER=$$corner WRAPPER_SPEF=$(READBACK_DIR)/wrapper_$$corner.spef \
+	        SLACKS=$(READBACK_DIR)/flat_$$corner.tsv $(STA) scripts/readback_time.tcl \
+	        > $(READBACK_DIR)/flat_$$corner.log 2>&1 || status=1; \
+	    for mode in func shift; do \
+	        MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(STA) scripts/readback_sdc.tcl \
+	            > $(READBACK_DIR)/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	    tclsh scripts/readback_compare.tcl $$corner \
+	        $(READBACK_DIR)/liberty_$$corner.tsv $(READBACK_DIR)/flat_$$corner.tsv \
+	        $(READBACK_DIR)/liberty_$$corner.log $(READBACK_DIR)/flat_$$corner.log \
+	        $(READBACK_DIR)/sdc_func_$$corner.log $(READBACK_DIR)/sdc_shift_$$corner.log \
+	        > $(READBACK_DIR)/compare_$$corner.txt || status=1; \
+	    grep -v "untimed in both" $(READBACK_DIR)/compare_$$corner.txt; \
+	done; exit $$status
+
+# The comparison must reject a Liberty view with one clock-to-output arc
+# removed, for that arc. It reads the flat slacks of make readback.
+readback-selftest:
+	@mkdir -p $(READBACK_DIR)
+	tclsh scripts/readback_break.tcl $(VIEWS_DIR)/$(DESIGN)_slow.lib $(READBACK_DIR)/broken_slow.lib
+	$(READBACK_ENV) VIEW=liberty CORNER=slow BLOCK_LIB=$(READBACK_DIR)/broken_slow.lib \
+	    SLACKS=$(READBACK_DIR)/broken_slow.tsv $(OPENROAD) -log $(READBACK_DIR)/broken_slow.log \
+	    scripts/readback_time.tcl > /dev/null
+	@if tclsh scripts/readback_compare.tcl slow $(READBACK_DIR)/broken_slow.tsv $(READBACK_DIR)/flat_slow.tsv \
+	        > $(READBACK_DIR)/broken_compare.txt; then \
+	    echo "readback_compare passed a view with an arc removed"; exit 1; \
+	elif grep -q "^FAIL  capture_m_focus_valid setup is timed in one view only" $(READBACK_DIR)/broken_compare.txt; then \
+	    echo "readback_compare rejected the view with an arc removed as expected"; \
+	else \
+	    echo "readback_compare failed the broken view for another reason"; exit 1; \
+	fi
+
+lef-gds-check:
+	$(PYTHON_EXE) scripts/lef_gds_check.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(LAYER_MAP)
+
+lef-gds-check-selftest:
+	@mkdir -p $(READBACK_DIR)
+	python3 scripts/lef_gds_break.py $(VIEWS_DIR)/$(DESIGN).lef $(READBACK_DIR)/broken.lef
+	@if $(PYTHON_EXE) scripts/lef_gds_check.py $(READBACK_DIR)/broken.lef $(VIEWS_DIR)/$(DESIGN).gds $(LAYER_MAP) \
+	        > $(READBACK_DIR)/broken_lef.txt; then \
+	    echo "lef_gds_check passed a moved pin"; exit 1; \
+	elif grep -q "^FAIL  pin .* is not covered in the GDS" $(READBACK_DIR)/broken_lef.txt; then \
+	    echo "lef_gds_check rejected the moved pin as expected"; \
+	else \
+	    echo "lef_gds_check failed the moved pin for another reason"; exit 1; \
+	fi
+
+# The slice report as the integrator runs it, from the views folder alone
+slice-handoff:
+	@mkdir -p $(READBACK_DIR)
+	FLOW_DIR=$(VIEWS_DIR)/slice PLACED_DB=$(FINAL_DB) SLICE_SITES=$(VIEWS_DIR)/slice/slice_sites.tsv \
+	    $(OPENROAD) -log $(READBACK_DIR)/slice_report.log $(VIEWS_DIR)/slice/slice_report.tcl > /dev/null
+	@tail -2 $(READBACK_DIR)/slice_report.log
 
 # The README's layout picture, reduced from the final stage's image
 picture: $(BUILD_DIR)/6_final.odb
@@ -199,6 +288,7 @@ picture: $(BUILD_DIR)/6_final.odb
 # Checks
 # ----------------------------------------------------------------------------
 PLACED_DB ?= $(BUILD_DIR)/3_place.odb
+FINAL_DB  := $(BUILD_DIR)/6_final.odb
 
 check-floorplan: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -263,6 +353,15 @@ clock-report: $(CLOCK_DB)
 	        $(OPENROAD) -log $(BUILD_DIR)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
+# Worst extracted loads, slews and setup paths of the final database, one
+# corner a session
+electrical-report: $(FINAL_DB)
+	@status=0; for corner in slow typ fast; do \
+	    CORNER=$$corner REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD_DIR)/6_final.spef \
+	    REPORT_FILE=$(BUILD_DIR)/6_final_electrical_$$corner.rpt \
+	        $(OPENROAD) -log $(BUILD_DIR)/electrical_report_$$corner.log $(FLOW_DIR)/lib/electrical_report.tcl || status=1; \
+	done; exit $$status
+
 utilization-report: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) $(OPENROAD) -log $(BUILD_DIR)/utilization_report.log scripts/utilization_report.tcl
 
@@ -273,8 +372,9 @@ clock-report-selftest: $(CLOCK_DB)
 	@if CLOCK_DB=$(BUILD_DIR)/clock_broken.odb CORNER=slow \
 	        $(OPENROAD) -log $(BUILD_DIR)/clock_broken.log scripts/clock_report.tcl > /dev/null; then \
 	    echo "clock_report passed a broken clock tree"; exit 1; \
-	elif grep -q "^FAIL .* without a clock arrival" $(BUILD_DIR)/clock_broken.log \
-	        && grep -q "^FAIL .* skew .* exceeds" $(BUILD_DIR)/clock_broken.log; then \
+	elif grep -q "^FAIL .* without one clock" $(BUILD_DIR)/clock_broken.log \
+	        && grep -q "^FAIL  clk skew .* exceeds" $(BUILD_DIR)/clock_broken.log \
+	        && grep -q "^FAIL  aclk insertion delay .* exceeds" $(BUILD_DIR)/clock_broken.log; then \
 	    echo "clock_report rejected the broken clock tree as expected"; \
 	else \
 	    echo "clock_report failed the broken clock tree for another reason"; exit 1; \
@@ -304,13 +404,25 @@ slice-report-selftest: $(PLACED_DB)
 	fi
 
 # ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+# The kit's antenna deck takes a gate as protected once any layer joins its
+# driver, so the GDS is checked with a stricter copy made at run time.
+GDS ?= $(BUILD_DIR)/6_final.gds
+DEF ?= $(BUILD_DIR)/6_final.def
+
+antenna-strict: $(GDS)
+	scripts/antenna_strict.sh $(GDS) $(DESIGN) $(BUILD_DIR)/antenna_strict $(DEF)
+
+antenna-strict-selftest:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_strict.sh --selftest $(BUILD_DIR)/antenna_strict/selftest
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Rebuilds the block to GDS, runs the sign-off command and then the project's
 # own checks on the final database. Every step runs; the target fails if any
 # of them failed.
-FINAL_DB := $(BUILD_DIR)/6_final.odb
-
 signoff: $(BUILD_DIR)/6_final.gds
 	scripts/signoff.sh
 

@@ -37,6 +37,15 @@ step utilization-self   make utilization-report-selftest PLACED_DB=$build/6_fina
 step clock-report       make clock-report CLOCK_DB=$build/6_final.odb SPEF=$build/6_final.spef
 step clock-report-self  make clock-report-selftest CLOCK_DB=$build/6_final.odb
 step floorplan          make check-floorplan PLACED_DB=$build/6_final.odb
+step electrical-report  make electrical-report
+step antenna-strict     make antenna-strict GDS=$build/6_final.gds DEF=$build/6_final.def
+step antenna-self       make antenna-strict-selftest
+
+# Hand-off views and their chip-level read-back
+step views              make views
+step readback           make readback
+step readback-self      make readback-selftest
+step lef-gds-self       make lef-gds-check-selftest
 
 if [ "${#failed[@]}" -gt 0 ]; then
     echo "make signoff: failed: ${failed[*]}"

@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
         dict lappend register_bits $base [list $bit $inst]
+    } elseif {[string match *sdf* [[$inst getMaster] getName]]} {
+        dict lappend register_bits $name [list 0 $inst]
     }
 }
 
@@ -64,7 +66,14 @@ set sites {}
 set top_row [expr {int($slice_top_fraction * $row_count)}]
 
 foreach tier $slice_tiers {
-    set slot_count  [llength $tier]
+    set slot_count 0
+    for {set index 0} {$index < [llength $tier]} {incr index} {
+        set slot [lindex [lindex $tier $index] 2]
+        if {$slot eq ""} {
+            set slot $index
+        }
+        set slot_count [expr {max($slot_count, $slot + 1)}]
+    }
     set slot_gap    [expr {($lane_pitch - $slot_count * $slice_flop_width) / $slot_count}]
     if {$slot_gap < 0} {
         error "SLICE: $slot_count registers do not fit side by side in a $lane_pitch um lane"
@@ -74,8 +83,14 @@ foreach tier $slice_tiers {
     set tier_rows 0
     set members {}
     for {set lane 0} {$lane < $lanes} {incr lane} {
-        foreach entry $tier {
-            lassign $entry pattern stride
+        for {set index 0} {$index < [llength $tier]} {incr index} {
+            lassign [lindex $tier $index] pattern stride slot first_row
+            if {$slot eq ""} {
+                set slot $index
+            }
+            if {$first_row eq ""} {
+                set first_row 0
+            }
             set base  [string map [list %k $lane] $pattern]
             set first [expr {$lane * $stride}]
             set bits  {}
@@ -84,7 +99,7 @@ foreach tier $slice_tiers {
                     lassign $pair bit inst
                     set offset [expr {$bit - $first}]
                     if {$offset >= 0 && ($stride == 0 || $offset < $stride)} {
-                        lappend bits [list $offset $inst]
+                        lappend bits [list [expr {$first_row + $offset}] $inst]
                     }
                 }
             }
@@ -94,7 +109,7 @@ foreach tier $slice_tiers {
             foreach pair $bits {
                 set tier_rows [expr {max($tier_rows, [lindex $pair 0] + 1)}]
             }
-            lappend members $lane [lsearch -exact $tier $entry] $bits
+            lappend members $lane $slot $bits
         }
     }
 
@@ -115,6 +130,60 @@ foreach tier $slice_tiers {
     }
 
     set top_row [expr {$bottom_row - 1 - $slice_tier_gap_rows}]
+}
+
+# ----------------------------------------------------------------------------
+# Bank output registers
+# ----------------------------------------------------------------------------
+# Each SRAM data output has its register right below or above its pin, in
+# the pin channel, because the pin's load limit leaves no room for a wire
+# across the channel. Bits alternate between the two rows nearest the
+# keep-out, so that neighbouring registers clear each other.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box       [$inst getBBox]
+    set halo      [expr {round($macro_halo * $dbu)}]
+    set faces_up  [expr {[$inst getOrient] eq "MX"}]
+
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp "^${bank_data_pin}\\\[(\\d+)\\\]\$" $pin -> bit]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "SLICE: [$inst getName]/$pin is not connected"
+        }
+        set registers {}
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $bank_register_cells} {
+                lappend registers [$load getInst]
+            }
+        }
+        if {[llength $registers] != 1} {
+            error "SLICE: [$inst getName]/$pin drives [llength $registers] registers"
+        }
+        set register [lindex $registers 0]
+
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+        set x     [expr {$pin_x / double($dbu) - $width / 2}]
+        set x     [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+
+        set tier [expr {$bit % 2}]
+        if {$faces_up} {
+            set edge  [expr {([$box yMax] + $halo) / double($dbu)}]
+            set index [expr {int(ceil(($edge - $core_y0) / $row_height - 1e-6)) + $tier}]
+        } else {
+            set edge  [expr {([$box yMin] - $halo) / double($dbu)}]
+            set index [expr {int(floor(($edge - $core_y0) / $row_height + 1e-6)) - 1 - $tier}]
+        }
+        set row [dict get $rows $index]
+        set y   [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+        lappend sites [list $register $x $y [$row getOrient]]
+    }
 }
 
 # ----------------------------------------------------------------------------

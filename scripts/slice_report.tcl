@@ -14,6 +14,8 @@ set worst     0.0
 set missing   0
 set displaced 0
 set checked   0
+set group_count [dict create]
+set group_worst [dict create]
 
 set table [open $::env(SLICE_SITES)]
 gets $table
@@ -35,6 +37,11 @@ while {[gets $table line] >= 0} {
     set placed_y [expr {$placed_y / double($dbu)}]
     set moved    [expr {hypot($placed_x - $x, $placed_y - $y)}]
     set worst    [expr {max($worst, $moved)}]
+    set group    [expr {[string match *read_word_q* $name] ? "bank output registers" : "lane registers"}]
+    dict incr group_count $group
+    if {![dict exists $group_worst $group] || [dict get $group_worst $group] < $moved} {
+        dict set group_worst $group $moved
+    }
     if {$moved > $slice_tolerance} {
         incr displaced
     }
@@ -42,6 +49,9 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
+dict for {group count} $group_count {
+    puts [format "%-22s %5d, largest displacement %.3f um" $group $count [dict get $group_worst $group]]
+}
 puts [format "Slice registers: %d, missing %d, beyond %.1f um %d, largest displacement %.3f um" \
     $checked $missing $slice_tolerance $displaced $worst]
 if {$checked == 0 || $missing > 0 || $displaced > 0} {

@@ -19,6 +19,9 @@ write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/6_final.spef

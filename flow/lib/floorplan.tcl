@@ -34,9 +34,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area * $cell_area_growth + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

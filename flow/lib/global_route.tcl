@@ -11,6 +11,14 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports $flow_free_ports]
 
+# Wires at each corner's extracted capacitance
+foreach corner $::stage_corners {
+    set scale [expr {[dict get $capacitance_scale $corner] * $grt_capacitance_factor}]
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -29,7 +37,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $grt_cap_margin -slew_margin $grt_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

@@ -21,32 +21,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# The parasitics come from extract.tcl, run on the same database beforehand.
-# The rules are nominal, so the slow corner takes their capacitance scaled up
-# and the fast corner scaled down, as sign-off's maximum and minimum RC do.
-proc scale_spef {source target factor} {
-    set in  [open $source]
-    set out [open $target w]
-    set section ""
-    while {[gets $in line] >= 0} {
-        if {[string index $line 0] eq "*"} {
-            regexp {^\S+} $line section
-        }
-        if {$section in {*D_NET *CAP} && [regexp {^(.*\s)(\S+)$} $line -> head value]
-                && [string is double -strict $value]} {
-            set line "$head[expr {$value * $factor}]"
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-}
-
-foreach corner $::stage_corners {
-    scale_spef ${eco_input}_eco.spef $build_dir/${eco_name}_start_$corner.spef \
-        [dict get $eco_capacitance_scale $corner]
-    read_spef -corner $corner $build_dir/${eco_name}_start_$corner.spef
-}
+# The parasitics come from extract.tcl, run on the same database beforehand
+source $::env(FLOW_DIR)/lib/parasitics.tcl
+read_corner_spefs ${eco_input}_eco.spef $build_dir/${eco_name}_start
 puts "Before the ECO"
 source $::env(FLOW_DIR)/lib/reports.tcl
 report_stage_timing $build_dir/${eco_name}_start_timing.rpt
@@ -65,7 +42,8 @@ proc net_pins {} {
         set terms {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+            lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+                [$inst getLocation] [$inst getOrient]]
         }
         dict set pins [$net getName] [lsort $terms]
     }
@@ -75,15 +53,88 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 
+# ----------------------------------------------------------------------------
+# Loads and slews over their limit on the extracted wires
+# ----------------------------------------------------------------------------
+# repair_design would judge routed nets by estimate only (EST-0027), so the
+# ECO sizes up the driver of each net whose extracted load or slew is within
+# the margin of its limit, one drive strength at a time, at every corner.
+proc stronger_cell {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base strength]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $cell]
+        if {[regexp {_([0-9]+)$} $name -> other] && $other > $strength
+                && ![get_property $cell dont_use] && ($best eq "" || $other < $best_strength)} {
+            set best          $name
+            set best_strength $other
+        }
+    }
+    return $best
+}
+
+proc net_driver {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        return $driver
+    }
+    return ""
+}
+
+set resized {}
+foreach corner $::stage_corners {
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers [dict create]
+        foreach {check margin} [list max_capacitance $eco_cap_margin max_slew $eco_slew_margin] {
+            foreach row [limit_checks $check $corner 200] {
+                lassign $row pin limit value slack
+                if {$value <= $limit * (1.0 - $margin / 100.0)} {
+                    continue
+                }
+                set driver [net_driver $pin]
+                if {$driver eq ""} {
+                    puts "Over the $check margin, driven by a port: $pin at $corner"
+                } elseif {![dict exists $drivers [get_full_name $driver]]} {
+                    dict set drivers [get_full_name $driver] [list $check $value $limit]
+                }
+            }
+        }
+        set changed 0
+        dict for {pin entry} $drivers {
+            lassign $entry check value limit
+            set inst   [get_cells -of_objects [get_pins $pin]]
+            set master [get_property $inst ref_name]
+            set target [stronger_cell $master]
+            if {$target eq ""} {
+                puts "Over the $check margin, no stronger cell: $pin $value against $limit at $corner"
+                continue
+            }
+            replace_cell $inst $target
+            lappend resized [list $pin $master $target $check $corner $value $limit]
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+foreach entry $resized {
+    lassign $entry pin master target check corner value limit
+    puts "Sized up on its extracted wire: $pin $master to $target, $check $value against $limit at $corner"
+}
+puts "Drivers sized up on extracted wires: [llength $resized]"
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Every port that switches gets a buffer of its own
+# Every port that switches gets a buffer of its own, in the first round
 global_route -start_incremental
-buffer_ports -inputs -outputs
-repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+if {$::env(ECO_BUFFER_PORTS)} {
+    buffer_ports -inputs -outputs
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -4,13 +4,15 @@
 
 # The last setup and hold misses are repaired on the routed database with
 # extracted parasitics, and only the nets that the repair touches are routed
-# again.
-set eco_setup_margin  0.10
+# again. The ECO's own buffers and resized cells are timed by estimate until the
+# next round extracts them. Run R7's last round read +0.125 ns where sign-off
+# read -0.075 ns, so setup keeps 0.20 ns.
+set eco_setup_margin  0.20
 set eco_hold_margin   0.08
 
-# Routed nets that the repair splits are estimated until they are routed, so
-# capacitance keeps a margin. The SRAM outputs' limit binds at the typical
-# corner, which the ECO loads as well.
+# Drivers are sized up on their extracted wires with a margin, since the
+# second round's routing moves a few wires again. The SRAM outputs' limit
+# binds at the typical corner, which the ECO loads as well.
 set eco_corners       {slow typ fast}
 set eco_cap_margin    15
 set eco_slew_margin   10
@@ -20,9 +22,9 @@ set typ_macro_libs    [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # Extraction from the routed database uses the kit's rules, and the
 # technology LEF's resistance per cut in ohms, which the estimate values of
 # the earlier stages replace in the database. The rules are nominal, so the
-# corners scale their capacitance as sign-off's maximum and minimum RC do.
-# Without the scaling the worst setup path read 0.35 ns better than
-# sign-off's (run R3).
+# corners scale their capacitance by capacitance_scale (setup.tcl). Without
+# the scaling the worst setup path read 0.35 ns better than sign-off's (run
+# R3).
 set extraction_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cut_resistance {
     Cont    22.0
@@ -33,4 +35,3 @@ set cut_resistance {
     TopVia1 4.0
     TopVia2 2.2
 }
-set eco_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

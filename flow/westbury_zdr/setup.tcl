@@ -29,6 +29,10 @@ set dont_use_cells       {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgc
 # Delay cells are left for hold repair
 set synth_dont_use_cells {sg13g2_dlygate* sg13g2_antennanp}
 
+# Registers that synthesis must not merge: the per-lane copies of the live
+# bin, each placed in its own lane's column
+set synth_keep_registers {u_stream_in.lane_*_q}
+
 set flop_cell            sg13g2_dfrbpq_1
 set flop_dont_use_args   {-dont_use sg13g2_dfrbp_1 -dont_use sg13g2_dfrbpq_2 -dont_use sg13g2_sdf* -dont_use sg13g2_dl*}
 
@@ -54,11 +58,12 @@ set site                 CoreSite
 set site_width           0.48
 set row_height           3.78
 
-# Core area = (cell area x growth + macro area) / utilization, at 1.5:1. Scan
-# wiring, the trees and repair grew the cell area by 19.5% in run R1.
+# The outline is fixed at RTL freeze: 56% utilization at 1.5:1 of the
+# routed cell area and the SRAM area of run R6, on the site and row grid
 set target_utilization   0.56
-set cell_area_growth     1.20
 set core_aspect          1.5
+set core_width           1825.92
+set core_height          1217.16
 
 # The core ring sits in this margin. Its offset, two 5 um rings and the 2 um
 # gap take 16.5 um. The margins put the core's corner on the site, row and
@@ -134,10 +139,17 @@ set sram_strap_offset    4.0
 # ----------------------------------------------------------------------------
 # Tiers run top to bottom in pipeline order. Each entry gives the register's
 # name, with %k for the lane, and the bit stride of one lane in that register
-# (0 where the register belongs to the lane alone).
+# (0 where the register belongs to the lane alone). An entry may add its slot
+# in the tier and its first row, where several registers share a slot.
 set slice_tiers {
     {
-        {u_rotate.lane_word_q 48}
+        {u_rotate.lane_word_q        48}
+        {u_stream_in.lane_real_q     12}
+        {u_stream_in.lane_imag_q     12}
+        {g_lane[%k].u_lane.bin_valid 0  3 0}
+        {g_lane[%k].u_lane.bin_odd   0  3 1}
+        {g_lane[%k].u_lane.bin_first 0  3 2}
+        {g_lane[%k].u_lane.bin_last  0  3 3}
     }
     {
         {g_lane[%k].u_lane.partial_sum_q   0}
@@ -150,6 +162,8 @@ set slice_tiers {
     }
 }
 set slice_flop_width     16.8
+set bank_data_pin        A_DOUT
+set bank_register_cells  {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set slice_top_fraction   0.70
 set slice_tier_gap_rows  24
 set slice_tolerance      5.0
@@ -173,6 +187,15 @@ set routing_adjustments {
     Metal4 0.10
     Metal5 0.10
 }
+
+# Global-route parasitics read long nets low. On nets above 100 fF the
+# extracted wire capacitance was 1.24 times the estimate (median, run R7), so
+# repair at global route takes each layer's capacitance at that factor on top
+# of the corner's scale, and buffers the long buses with a margin, so that
+# the routed block's ECO only trims.
+set grt_capacitance_factor 1.24
+set grt_cap_margin         15
+set grt_slew_margin        15
 
 # ----------------------------------------------------------------------------
 # Antennas, fill and stream-out
@@ -210,6 +233,10 @@ set via_resistance {
 }
 set signal_wire_rc {2.07259E-03 1.73072E-04}
 set clock_wire_rc  {2.48603E-03 1.44812E-04}
+
+# Wire capacitance at each corner against the nominal values, as sign-off's
+# maximum and minimum RC scale it
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # ----------------------------------------------------------------------------
 # Timing
