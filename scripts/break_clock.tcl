@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # break_clock.tcl  Known-bad copy of a clock tree database
 # ----------------------------------------------------------------------------
-# Takes the clock off bank 0 and delays one register's clock by two delay
-# cells, so that clock_report.tcl can be seen to fail. Reads CLOCK_DB, writes
-# BROKEN_DB.
+# Takes the clock off bank 0, delays one register's clock by two delay cells
+# and the whole aclk tree by six, so that clock_report.tcl can be seen to
+# fail on each. Reads CLOCK_DB, writes BROKEN_DB.
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
@@ -47,5 +47,27 @@ foreach stage {0 1} {
 }
 $clock_pin connect $net
 puts "Delayed the clock of [$register getName] by two [$delay_master getName] cells"
+
+# ----------------------------------------------------------------------------
+# The aclk tree behind a delay chain
+# ----------------------------------------------------------------------------
+set port_net [[$block findBTerm aclk] getNet]
+set loads    [$port_net getITerms]
+lassign [[[lindex $loads 0] getInst] getLocation] x y
+set net $port_net
+foreach stage {0 1 2 3 4 5} {
+    set delay  [odb::dbInst_create $block $delay_master insertion_test_delay_$stage]
+    set output [odb::dbNet_create $block insertion_test_delay_${stage}_net]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net $output
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "Delayed the aclk tree by six [$delay_master getName] cells"
 
 write_db $::env(BROKEN_DB)

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl  Clock skew and insertion delay per clock
+# clock_report.tcl  Clock skew and insertion delay per branch
 # ----------------------------------------------------------------------------
 # Run in OpenROAD with DESIGN, FLOW_DIR, CLOCK_DB and CORNER (slow or fast)
 # set, and SPEF to time extracted parasitics. Exits non-zero on any failure.
 
-# Spread of sink arrivals within one tree, about 4% of the clk period
-set skew_limit      0.30
-# Paths between clk and aclk are timed as synchronous, so both trees match
-set insertion_match 0.15
+# Limits of the Westbury-ZDR Specification, section 11.1
+set skew_limit              0.15
+set insertion_limit         {slow 2.50 fast 1.25}
+set insertion_match         0.05
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
@@ -80,25 +80,51 @@ if {$tree_built} {
 }
 
 # ----------------------------------------------------------------------------
-# Sinks in the netlist
+# Sinks and their branches
 # ----------------------------------------------------------------------------
-set register_pattern   {^sg13g2_(s?df|dl[hl])}
-set clock_gate_pattern {^sg13g2_s?lgcp}
 set register_clock_pin CLK
+
+# The clock gate or port above a net, through buffers only
+proc branch_of {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            return [$inst getName]
+        }
+        if {![regexp $::tree_buffer_pattern [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
 
 set netlist_registers 0
 set netlist_macros    0
-set sink_pins {}
+set sinks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         incr netlist_macros
-        lappend sink_pins macros "[$inst getName]/$tree_macro_clock_pin"
+        lappend sinks macros [$inst findITerm $tree_macro_clock_pin]
     } elseif {[regexp $register_pattern [$master getName]]} {
         incr netlist_registers
-        lappend sink_pins registers "[$inst getName]/$register_clock_pin"
-    } elseif {[regexp $clock_gate_pattern [$master getName]]} {
-        lappend sink_pins gates "[$inst getName]/$clock_gate_clock_pin"
+        lappend sinks registers [$inst findITerm $register_clock_pin]
     }
 }
 
@@ -106,25 +132,25 @@ foreach inst [$block getInsts] {
 # Arrivals
 # ----------------------------------------------------------------------------
 # Every sink of both trees takes the rising edge
-set latencies [dict create]
+set arrivals [dict create]
 set unclocked {}
-foreach {kind name} $sink_pins {
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} {
+set counted   {registers 0 macros 0}
+foreach {kind iterm} $sinks {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin  [sta::find_pin $name]
+    set net  [$iterm getNet]
+    if {$pin eq "" || $pin eq "NULL" || $net eq "NULL" || [llength [get_property $pin clocks]] != 1} {
         lappend unclocked $name
         continue
     }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0} {
-        if {$kind ne "gates"} {
-            lappend unclocked $name
-        }
+    set branch [branch_of $net]
+    if {$branch eq ""} {
+        lappend unclocked $name
         continue
     }
-    set latency [get_property $pin arrival_max_rise]
-    foreach clock $clocks {
-        dict lappend latencies [get_name $clock] $kind $latency
-    }
+    set clock [get_name [get_property $pin clocks]]
+    dict lappend arrivals $clock [list $branch $kind [get_property $pin arrival_max_rise]]
+    dict incr counted $kind
 }
 
 set falling [llength [all_registers -clock_pins -fall_clock [all_clocks]]]
@@ -135,11 +161,6 @@ if {$falling > 0} {
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-puts ""
-puts "Clock trees at the $corner corner, $clock_mode clocks, $parasitics parasitics"
-puts ""
-puts [format "%-6s %-10s %7s %9s %9s %9s %9s" clock sinks count min_ns max_ns mean_ns skew_ns]
-
 proc summary {values} {
     set count [llength $values]
     if {$count == 0} {
@@ -148,35 +169,40 @@ proc summary {values} {
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-    return [list $count $low $high $mean [expr {$high - $low}]]
+    return [list $count $low $mean $high [expr {$high - $low}]]
 }
 
-proc row {clock kind values} {
-    lassign [summary $values] count low high mean skew
+proc row {clock branch values} {
+    lassign [summary $values] count low mean high skew
     if {$::clock_mode eq "ideal" || $count == 0} {
-        puts [format "%-6s %-10s %7d %9s %9s %9s %9s" $clock $kind $count - - - -]
+        puts [format "%-6s %-48s %6d %8s %8s %8s %8s" $clock $branch $count - - - -]
     } else {
-        puts [format "%-6s %-10s %7d %9.3f %9.3f %9.3f %9.3f" $clock $kind $count $low $high $mean $skew]
+        puts [format "%-6s %-48s %6d %8.3f %8.3f %8.3f %8.3f" $clock $branch $count $low $mean $high $skew]
     }
 }
 
-set tree_counts {registers 0 macros 0}
-set tree_stats  [dict create]
+puts ""
+puts "Clock trees at the $corner corner, $clock_mode clocks, $parasitics parasitics"
+puts ""
+puts [format "%-6s %-48s %6s %8s %8s %8s %8s" clock branch sinks min_ns mean_ns max_ns skew_ns]
+
+set clock_stats [dict create]
 foreach clock $tree_clocks {
-    set kinds [dict create registers {} macros {} gates {}]
-    if {[dict exists $latencies $clock]} {
-        foreach {kind latency} [dict get $latencies $clock] {
-            dict lappend kinds $kind $latency
+    set branches [dict create]
+    set all {}
+    if {[dict exists $arrivals $clock]} {
+        foreach entry [dict get $arrivals $clock] {
+            lassign $entry branch kind latency
+            set label [expr {$branch eq $clock ? "ungated $kind" : [string map {\\ {}} $branch]}]
+            dict lappend branches $label $latency
+            lappend all $latency
         }
     }
-    set tree [concat [dict get $kinds registers] [dict get $kinds macros]]
-    row $clock registers [dict get $kinds registers]
-    row $clock macros    [dict get $kinds macros]
-    row $clock tree      $tree
-    row $clock gates     [dict get $kinds gates]
-    dict incr tree_counts registers [llength [dict get $kinds registers]]
-    dict incr tree_counts macros    [llength [dict get $kinds macros]]
-    dict set tree_stats $clock [summary $tree]
+    foreach label [lsort [dict keys $branches]] {
+        row $clock $label [dict get $branches $label]
+    }
+    row $clock "all sinks" $all
+    dict set clock_stats $clock [summary $all]
 }
 puts ""
 
@@ -184,20 +210,20 @@ puts ""
 # Checks
 # ----------------------------------------------------------------------------
 if {[llength $unclocked] > 0} {
-    fail "[llength $unclocked] register or macro clock pins without a clock arrival"
+    fail "[llength $unclocked] register or macro clock pins without one clock through buffers and gates"
     foreach name [lrange $unclocked 0 9] {
         puts "      [string map {\\ {}} $name]"
     }
 } else {
-    pass "every register and macro clock pin has a clock arrival"
+    pass "every register and macro clock pin has one clock through buffers and gates"
 }
 
 set sta_sinks [llength [all_registers -clock_pins]]
 set expected  [expr {$netlist_registers + $netlist_macros}]
-if {[dict get $tree_counts registers] != $netlist_registers
-        || [dict get $tree_counts macros] != $netlist_macros || $sta_sinks != $expected} {
+if {[dict get $counted registers] != $netlist_registers
+        || [dict get $counted macros] != $netlist_macros || $sta_sinks != $expected} {
     fail [format "sinks counted %d registers and %d macros, netlist %d and %d, timer %d in all" \
-        [dict get $tree_counts registers] [dict get $tree_counts macros] \
+        [dict get $counted registers] [dict get $counted macros] \
         $netlist_registers $netlist_macros $sta_sinks]
 } else {
     pass "$netlist_registers registers and $netlist_macros macros counted, as in the netlist"
@@ -207,28 +233,36 @@ if {$clock_mode eq "ideal"} {
     puts "NOTE  no clock tree in this database, so skew and insertion delay are not judged"
     fail "skew and insertion delay need a database with clock trees"
 } else {
+    set limit [dict get $insertion_limit $corner]
     foreach clock $tree_clocks {
-        lassign [dict get $tree_stats $clock] count low high mean skew
+        lassign [dict get $clock_stats $clock] count low mean high skew
         if {$count == 0} {
             fail "$clock has no sinks"
-        } elseif {$skew > $skew_limit} {
-            fail [format "%s skew %.3f ns exceeds %.2f ns" $clock $skew $skew_limit]
+            continue
+        }
+        if {$skew > $skew_limit} {
+            fail [format "%s skew %.3f ns exceeds %.2f ns (Specification 11.1)" $clock $skew $skew_limit]
         } else {
-            pass [format "%s skew %.3f ns (limit %.2f ns)" $clock $skew $skew_limit]
+            pass [format "%s skew %.3f ns (limit %.2f ns, Specification 11.1)" $clock $skew $skew_limit]
+        }
+        if {$mean > $limit} {
+            fail [format "%s insertion delay %.3f ns exceeds %.2f ns (Specification 11.1)" $clock $mean $limit]
+        } else {
+            pass [format "%s insertion delay %.3f ns (limit %.2f ns, Specification 11.1)" $clock $mean $limit]
         }
     }
 
-    set reference [lindex [dict get $tree_stats $tree_reference_clock] 3]
+    set reference [lindex [dict get $clock_stats $tree_reference_clock] 2]
     foreach clock $tree_clocks {
         if {$clock eq $tree_reference_clock} {
             continue
         }
-        set difference [expr {[lindex [dict get $tree_stats $clock] 3] - $reference}]
+        set difference [expr {[lindex [dict get $clock_stats $clock] 2] - $reference}]
         if {abs($difference) > $insertion_match} {
-            fail [format "mean insertion delay of %s is %+.3f ns from %s, beyond %.2f ns" \
+            fail [format "insertion delay of %s is %+.3f ns from %s, beyond %.2f ns (Specification 11.1)" \
                 $clock $difference $tree_reference_clock $insertion_match]
         } else {
-            pass [format "mean insertion delay of %s is %+.3f ns from %s (limit %.2f ns)" \
+            pass [format "insertion delay of %s is %+.3f ns from %s (limit %.2f ns, Specification 11.1)" \
                 $clock $difference $tree_reference_clock $insertion_match]
         }
     }

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_tree.tcl  Clock trees, balancing and timing repair
+# clock_tree.tcl  Clock trees, branch balance and timing repair
 # ----------------------------------------------------------------------------
 set ::stage_corners {slow fast}
 source $::env(FLOW_DIR)/lib/common.tcl
@@ -28,32 +28,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $tree_sink_cluster \
     -sink_clustering_max_diameter $tree_sink_diameter \
-    -distance_between_buffers $tree_buffer_distance -balance_levels
+    -distance_between_buffers $tree_buffer_distance
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Tree structure
 # ----------------------------------------------------------------------------
-# A leaf qualifies when buffers alone lead back to the clock port, so that
-# no clock gate can stop the SRAM clock.
-proc tree_port {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [$bterm getName]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            return [tree_port [[$inst findITerm A] getNet]]
-        }
-        return ""
-    }
-    return ""
-}
-
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -63,51 +42,611 @@ proc net_driver {net} {
     return NULL
 }
 
-set leaves {}
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set sinks 0
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr sinks
-            if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-                incr registers
-            }
+proc is_tree_buffer {inst} {
+    regexp $::tree_buffer_pattern [[$inst getMaster] getName]
+}
+
+proc is_clock_gate {inst} {
+    expr {[[$inst getMaster] getName] eq $::clock_gate_cell}
+}
+
+proc buffer_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    if {$registers > 0 && [tree_port $net] eq "clk"} {
-        lappend leaves [list $net $driver $sinks]
+    return NULL
+}
+
+proc input_net {inst pin} {
+    [$inst findITerm $pin] getNet
+}
+
+# Walks one clock from its port and fills ::tree with a record for each net:
+# branch (the port or the clock gate above it), parent net, sinks (register
+# and macro clock pins), gates (clock gate instances), buffers (tree buffers
+# that it drives).
+proc walk_tree {clock} {
+    set block [ord::get_db_block]
+    set ::tree [dict create]
+    set ::tree_nets {}
+    set net [[$block findBTerm $clock] getNet]
+    set queue [list [list $net $clock NULL]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net branch parent
+        set sinks   {}
+        set gates   {}
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            if {[$master isBlock] || ([regexp $::register_pattern [$master getName]] && $pin eq "CLK")} {
+                lappend sinks $iterm
+            } elseif {[is_clock_gate $inst] && $pin eq $::clock_gate_clock_pin} {
+                lappend gates $inst
+                set output [[buffer_output $inst] getNet]
+                lappend queue [list $output [$inst getName] $net]
+            } elseif {[is_tree_buffer $inst]} {
+                set output [buffer_output $inst]
+                if {[$output getNet] ne "NULL"} {
+                    lappend buffers $inst
+                    lappend queue [list [$output getNet] $branch $net]
+                }
+            } elseif {[regexp $::tree_load_pattern [$master getName]] && [[buffer_output $inst] getNet] eq "NULL"} {
+                continue
+            } else {
+                error "clock $clock reaches [$inst getName]/$pin ([$master getName]), which the balance does not handle"
+            }
+        }
+        dict set ::tree $net [dict create branch $branch parent $parent sinks $sinks gates $gates buffers $buffers]
+        lappend ::tree_nets $net
     }
 }
 
-foreach iterm $macro_clocks {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best      ""
-    set best_dist 0
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-        lassign [lindex $leaves $index] net driver sinks
-        if {$sinks >= $tree_max_fanout} {
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+    get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# The tree builder gives the clock gates a tree of their own and does not see
+# the depth of the tree below each gate, so gated registers came out up to
+# 0.43 ns after the ungated ones (run R6). Late gates are first moved up the
+# tree. Each gate's branch and each group of sinks on one net are then brought
+# onto the clock's latest group by a nearby net, pad buffers or a smaller
+# leaf buffer. Delays are the slow corner's, without derates.
+set balance_index 0
+proc balance_name {clock kind} {
+    set block [ord::get_db_block]
+    while {[$block findInst [format "%s_balance_%s_%d" $clock $kind $::balance_index]] ne "NULL"} {
+        incr ::balance_index
+    }
+    return [format "%s_balance_%s_%d" $clock $kind $::balance_index]
+}
+
+proc is_pad {inst} {
+    regexp {_balance_pad_[0-9]+$} [$inst getName]
+}
+
+proc is_leaf {inst} {
+    regexp {_balance_leaf_[0-9]+$} [$inst getName]
+}
+
+# A buffer of the given master between net and the loads, placed at x y
+proc insert_cell {clock kind master net loads x y} {
+    set block  [ord::get_db_block]
+    set name   [balance_name $clock $kind]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [buffer_output $inst] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc forget_net {net} {
+    set index [lsearch -exact $::tree_nets $net]
+    if {$index >= 0} {
+        set ::tree_nets [lreplace $::tree_nets $index $index]
+        dict unset ::tree $net
+    }
+    if {[info exists ::taps] && [dict exists $::taps $net]} {
+        dict unset ::taps $net
+    }
+}
+
+# Takes a pad cell out and joins its loads to its input net
+proc remove_cell {inst} {
+    set input  [input_net $inst A]
+    set output [[buffer_output $inst] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    forget_net $output
+    odb::dbNet_destroy $output
+}
+
+# Removes tree buffers left without loads, up to the first that has one
+proc prune {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return
+        }
+        set inst  [$driver getInst]
+        set input [input_net $inst A]
+        odb::dbInst_destroy $inst
+        forget_net $net
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc net_arrival {net} {
+    set times {}
+    foreach iterm [net_loads $net] {
+        lappend times [arrival $iterm]
+    }
+    tcl::mathfunc::max {*}$times
+}
+
+# Pad cells between a pin and its tree net, nearest the pin first
+proc pads_above {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_pad [$driver getInst]]} {
+            return $cells
+        }
+        lappend cells [$driver getInst]
+        set net [input_net [$driver getInst] A]
+    }
+}
+
+# Pad delays: the nominal ones until a pad of that master has been measured
+proc pad_model {} {
+    set model {}
+    foreach {master nominal} $::tree_pad_cells {
+        if {[info exists ::pad_delays($master)]} {
+            set nominal [mean $::pad_delays($master)]
+        }
+        dict set model $master $nominal
+    }
+    return $model
+}
+
+proc measure_pads {} {
+    array unset ::pad_delays
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_pad $inst]} {
+            set delay [expr {[arrival [buffer_output $inst]] - [arrival [$inst findITerm A]]}]
+            lappend ::pad_delays([[$inst getMaster] getName]) $delay
+        }
+    }
+}
+
+# Pad masters for a delay, longest first
+proc pad_chain {delay} {
+    set model [pad_model]
+    set chain {}
+    set left  $delay
+    while {$left > $::tree_pad_window} {
+        set choice ""
+        dict for {master nominal} $model {
+            if {$nominal <= $left + $::tree_pad_window
+                    && ($choice eq "" || $nominal > [dict get $model $choice])} {
+                set choice $master
+            }
+        }
+        if {$choice eq ""} {
+            break
+        }
+        lappend chain $choice
+        set left [expr {$left - [dict get $model $choice]}]
+    }
+    return $chain
+}
+
+proc pad_pin {clock iterm delay x y} {
+    set count 0
+    foreach master [pad_chain $delay] {
+        insert_cell $clock pad $master [$iterm getNet] [list $iterm] $x $y
+        incr count
+    }
+    return $count
+}
+
+# Arrival, load count and driver place of each net of the clock that can
+# take another load, read once a round
+proc tap_table {clock} {
+    set ::taps [dict create]
+    foreach net $::tree_nets {
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && ([is_pad [$driver getInst]] || [is_leaf [$driver getInst]])} {
             continue
         }
-        lassign [[$driver getInst] getLocation] x y
-        set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $dist < $best_dist} {
-            set best      $index
-            set best_dist $dist
+        set x 0
+        set y 0
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+        }
+        set inner [expr {[llength [dict get $::tree $net sinks]] == 0}]
+        dict set ::taps $net [list [net_arrival $net] [llength [net_loads $net]] $x $y $inner \
+            [dict get $::tree $net branch]]
+    }
+}
+
+# The nearest net of a branch with a free load that arrives no later than
+# needed and within range of it. Without strict, the latest net before the
+# range serves when none is in it, and distance does not count.
+proc find_tap {branch needed x y range strict {inner_only 0}} {
+    set best      NULL
+    set best_cost 0
+    dict for {net entry} $::taps {
+        lassign $entry time loads net_x net_y inner net_branch
+        if {$net_branch ne $branch || $loads >= $::tree_max_fanout || $time > $needed
+                || ($inner_only && !$inner)} {
+            continue
+        }
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
+        if {$needed - $time <= $range} {
+            set cost $distance
+        } elseif {$strict} {
+            continue
+        } else {
+            set cost [expr {1e9 * ($needed - $time)}]
+        }
+        if {$strict && $distance > $::tree_tap_distance} {
+            continue
+        }
+        if {$best eq "NULL" || $cost < $best_cost} {
+            set best      $net
+            set best_cost $cost
         }
     }
-    if {$best eq ""} {
-        error "no free clk leaf for [[$iterm getInst] getName]"
+    return $best
+}
+
+# Moves a pin to a tap net and keeps the tap table's load count
+proc move_to_tap {pin tap} {
+    set from [$pin getNet]
+    $pin disconnect
+    $pin connect $tap
+    dict set ::taps $tap [lreplace [dict get $::taps $tap] 1 1 [expr {[lindex [dict get $::taps $tap] 1] + 1}]]
+    if {[dict exists $::taps $from]} {
+        dict set ::taps $from [lreplace [dict get $::taps $from] 1 1 [expr {[lindex [dict get $::taps $from] 1] - 1}]]
     }
-    lassign [lindex $leaves $best] net driver sinks
-    $iterm connect $net
-    lset leaves $best 2 [expr {$sinks + 1}]
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        $tree_macro_clock_pin [$net getName] [expr {$best_dist / double($dbu)}]]
+    prune $from
+}
+
+# Mean arrival of each sink group, and whether the balance has delayed it
+proc sink_groups {} {
+    set groups [dict create]
+    foreach net $::tree_nets {
+        set sinks [dict get $::tree $net sinks]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set times {}
+        foreach iterm $sinks {
+            lappend times [arrival $iterm]
+        }
+        set padded 0
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[is_leaf $inst] || [dict exists $::adjusted [$inst getName]]
+                    || ([is_tree_buffer $inst] && [llength [pads_above [$inst findITerm A]]] > 0)} {
+                set padded 1
+            }
+        }
+        dict set groups $net [dict create mean [mean $times] padded $padded \
+            branch [dict get $::tree $net branch]]
+    }
+    return $groups
+}
+
+proc latest_groups {groups} {
+    set latest [dict create]
+    foreach pass {0 1} {
+        dict for {net group} $groups {
+            set branch [dict get $group branch]
+            if {$pass == 0 && [dict get $group padded]} {
+                continue
+            }
+            if {$pass == 1 && [dict exists $latest $branch]} {
+                continue
+            }
+            if {![dict exists $latest $branch] || [dict get $group mean] > [dict get $latest $branch]} {
+                dict set latest $branch [dict get $group mean]
+            }
+        }
+    }
+    return $latest
+}
+
+# The top of the pad chain above a pin, or the pin itself
+proc chain_top {pin} {
+    set pads [pads_above $pin]
+    if {[llength $pads] > 0} {
+        return [[lindex $pads end] findITerm A]
+    }
+    return $pin
+}
+
+# Moves each late gate up the tree toward the ungated target
+proc raise_gates {clock} {
+    set changes 0
+    walk_tree $clock
+    tap_table $clock
+    set latest [latest_groups [sink_groups]]
+    set target [dict get $latest $clock]
+    foreach net $::tree_nets {
+        if {![dict exists $::tree $net]} {
+            continue
+        }
+        foreach gate [dict get $::tree $net gates] {
+            if {[dict get $::tree $net branch] ne $clock} {
+                error "clock gate [$gate getName] is behind another gate, which the balance does not handle"
+            }
+            if {![dict exists $latest [$gate getName]]} {
+                continue
+            }
+            set shift [expr {$target - [dict get $latest [$gate getName]]}]
+            if {$shift >= -$::tree_pad_window} {
+                continue
+            }
+            set top     [chain_top [$gate findITerm $::clock_gate_clock_pin]]
+            set current [arrival $top]
+            lassign [$gate getLocation] x y
+            set tap [find_tap $clock [expr {$current + $shift}] $x $y $::tree_tap_range 0]
+            if {$tap eq "NULL"} {
+                set tap [find_tap $clock [expr {$current - $::tree_pad_window}] $x $y $::tree_tap_range 0]
+            }
+            if {$tap eq "NULL" || $tap eq [$top getNet]} {
+                continue
+            }
+            set gain [expr {$current - [lindex [dict get $::taps $tap] 0]}]
+            move_to_tap $top $tap
+            incr changes
+            puts [format "Clock gate %s moved to %s, %.3f ns earlier" [$gate getName] [$tap getName] $gain]
+        }
+    }
+    return $changes
+}
+
+# Brings one pin (a gate clock pin or a leaf buffer input) a delay later or
+# earlier: to a nearby net that arrives then, else by pads or a leaf size
+proc shift_pin {clock branch pin inst delay leaf} {
+    set top     [chain_top $pin]
+    set current [arrival $top]
+    lassign [$inst getLocation] x y
+    # A leaf buffer hangs on inner nets only, so that leaves never chain
+    set tap [find_tap $branch [expr {$current + $delay}] $x $y $::tree_pad_window 1 $leaf]
+    if {$tap ne "NULL" && $tap ne [$top getNet]} {
+        move_to_tap $top $tap
+        dict set ::adjusted [$inst getName] 1
+        return 1
+    }
+    set model    [pad_model]
+    set smallest [tcl::mathfunc::min {*}[dict values $model]]
+    set size     -1
+    if {$leaf} {
+        set size [lsearch -exact $::tree_leaf_sizes [[$inst getMaster] getName]]
+    }
+    if {$delay >= $smallest - $::tree_pad_window} {
+        return [pad_pin $clock $pin $delay $x $y]
+    }
+    if {$delay > 0 && $size >= 0 && $size < [llength $::tree_leaf_sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::tree_leaf_sizes [expr {$size + 1}]]]
+        dict set ::adjusted [$inst getName] 1
+        return 1
+    }
+    if {$delay > $smallest / 2} {
+        return [pad_pin $clock $pin $smallest $x $y]
+    }
+    if {$delay < 0 && $size > 0 && [dict exists $::adjusted [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::tree_leaf_sizes [expr {$size - 1}]]]
+        return 1
+    }
+    set pads [pads_above $pin]
+    if {$delay < 0 && [llength $pads] > 0} {
+        set last [lindex $pads end]
+        if {[dict get $model [[$last getMaster] getName]] < -2 * $delay} {
+            remove_cell $last
+            return 1
+        }
+    }
+    return 0
+}
+
+# Delays every sink group and gate branch onto the clock's target, which is
+# its latest group once the gates have moved
+proc balance_clock {clock} {
+    set changes 0
+    walk_tree $clock
+    tap_table $clock
+    set groups [sink_groups]
+    set latest [latest_groups $groups]
+    if {![dict exists $::targets $clock]} {
+        dict set ::targets $clock [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    set target [dict get $::targets $clock]
+
+    # Gate branches onto the target
+    set shifts [dict create $clock 0.0]
+    foreach net $::tree_nets {
+        if {![dict exists $::tree $net]} {
+            continue
+        }
+        foreach gate [dict get $::tree $net gates] {
+            set branch [$gate getName]
+            dict set shifts $branch 0.0
+            if {![dict exists $latest $branch]} {
+                continue
+            }
+            set shift [expr {$target - [dict get $latest $branch]}]
+            if {abs($shift) <= $::tree_pad_window} {
+                continue
+            }
+            dict set shifts $branch $shift
+            incr changes [shift_pin $clock $clock [$gate findITerm $::clock_gate_clock_pin] $gate $shift 0]
+        }
+    }
+
+    # Sink groups onto the latest of their branch, as the branch will land
+    dict for {net group} $groups {
+        if {![dict exists $::tree $net]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst   [$driver getInst]
+        set record [dict get $::tree $net]
+        set branch [dict get $group branch]
+        set delay  [expr {$target - [dict get $shifts $branch] - [dict get $group mean]}]
+        if {abs($delay) <= $::tree_pad_window} {
+            continue
+        }
+        set leaf [expr {[is_tree_buffer $inst] && [llength [dict get $record buffers]] == 0
+            && [llength [dict get $record gates]] == 0}]
+        if {$leaf} {
+            incr changes [shift_pin $clock $branch [$inst findITerm A] $inst $delay 1]
+        } elseif {$delay > 0} {
+            # Sinks that share a net with the tree get a leaf buffer of their own
+            set sinks [dict get $record sinks]
+            set x 0.0
+            set y 0.0
+            foreach iterm $sinks {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                set x [expr {$x + $sink_x / double([llength $sinks])}]
+                set y [expr {$y + $sink_y / double([llength $sinks])}]
+            }
+            insert_cell $clock leaf $::tree_leaf_buffer $net $sinks $x $y
+            incr changes
+        }
+    }
+    return [list $changes $target]
+}
+
+set ::clock_tree_built 1
+set ::targets      [dict create]
+set ::adjusted     [dict create]
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin gets a leaf buffer of its own, so that the macro pin's
+# 64 fF slows no register leaf. The buffer hangs on the nearest ungated net
+# that arrives a leaf buffer's delay before the latest register group, and
+# the balance pads it from there.
+walk_tree $tree_reference_clock
+set groups [sink_groups]
+set target [dict get [latest_groups $groups] $tree_reference_clock]
+set leaf_delays {}
+dict for {net group} $groups {
+    set driver [net_driver $net]
+    if {[dict get $group branch] eq $tree_reference_clock && $driver ne "NULL"
+            && [is_tree_buffer [$driver getInst]]} {
+        lappend leaf_delays [expr {[dict get $group mean] - [arrival [[$driver getInst] findITerm A]]}]
+    }
+}
+set needed [expr {$target - [mean $leaf_delays]}]
+
+foreach iterm $macro_clocks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    tap_table $tree_reference_clock
+    set tap [find_tap $tree_reference_clock $needed $pin_x $pin_y $tree_tap_range 0]
+    if {$tap eq "NULL"} {
+        error "no free ungated $tree_reference_clock net for [[$iterm getInst] getName]"
+    }
+    set buffer [insert_cell $tree_reference_clock leaf $tree_macro_buffer $tap {} $pin_x $pin_y]
+    $iterm connect [[buffer_output $buffer] getNet]
+    walk_tree $tree_reference_clock
+    puts [format "%s/%s behind %s on %s at %.3f ns" [[$iterm getInst] getName] $tree_macro_clock_pin \
+        [$buffer getName] [$tap getName] [net_arrival $tap]]
+}
+estimate_parasitics -placement
+
+# Branch of every sink, which the balance must keep
+proc sink_branches {clock} {
+    walk_tree $clock
+    set branches [dict create]
+    foreach net $::tree_nets {
+        foreach iterm [dict get $::tree $net sinks] {
+            dict set branches [pin_name $iterm] [dict get $::tree $net branch]
+        }
+    }
+    return $branches
+}
+
+proc balance_rounds {clock rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        measure_pads
+        lassign [balance_clock $clock] changes target
+        estimate_parasitics -placement
+        puts [format "Balance of %s, round %d: %d changes, target %.3f ns" $clock $round $changes $target]
+        if {$changes == 0} {
+            break
+        }
+    }
+}
+
+set branches [dict create]
+foreach clock $tree_clocks {
+    set before [sink_branches $clock]
+    dict set branches $clock $before
+    set moved [raise_gates $clock]
+    estimate_parasitics -placement
+    puts "Balance of $clock: $moved clock gates moved up the tree"
+    balance_rounds $clock $tree_balance_rounds
+    set after [sink_branches $clock]
+    dict for {pin branch} $before {
+        if {![dict exists $after $pin] || [dict get $after $pin] ne $branch} {
+            error "the balance of $clock moved $pin off its branch $branch"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -115,27 +654,11 @@ foreach iterm $macro_clocks {
 # ----------------------------------------------------------------------------
 # The smaller tree is delayed at its root until its mean register arrival
 # is within half a buffer of the reference clock's.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-
 proc root_buffer {clock master} {
-    set block  [ord::get_db_block]
-    set port   [$block findBTerm $clock]
-    set net    [$port getNet]
-    set loads  [$net getITerms]
-    set anchor [[lindex $loads 0] getInst]
-    set name   [format "%s_balance_%d" $clock [llength [$block getInsts]]]
-    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    lassign [$anchor getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    set net   [[[ord::get_db_block] findBTerm $clock] getNet]
+    set loads [$net getITerms]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    insert_cell $clock root $master $net $loads $x $y
 }
 
 set reference [mean_clock_arrival $tree_reference_clock slow]
@@ -159,6 +682,21 @@ foreach clock $tree_clocks {
         $tree_reference_clock $reference $clock $arrival]
 }
 
+# Legalizing moves the new cells by up to 50 um, so the balance runs again
+# on the legal placement, with every clock aimed at the reference target.
+detailed_placement
+unset_timing_derate
+estimate_parasitics -placement
+foreach clock $tree_clocks {
+    dict set ::targets $clock [dict get $::targets $tree_reference_clock]
+    balance_rounds $clock $tree_touch_rounds
+    set after [sink_branches $clock]
+    dict for {pin branch} [dict get $branches $clock] {
+        if {![dict exists $after $pin] || [dict get $after $pin] ne $branch} {
+            error "the balance of $clock moved $pin off its branch $branch"
+        }
+    }
+}
 detailed_placement
 global_connect
 
