@@ -517,22 +517,21 @@ and reaches the SRAM at least three edges after that read.
 
 The outline is a 1.5:1 rectangle (width 1.5 times height) at 56% utilization,
 where utilization is the placed standard-cell and macro area over the core
-area. The core area is::
+area. It was fixed at RTL freeze (section 11.4) from the first routed block,
+run R6, which had 678,177 um2 of standard cells and 566,799 um2 of SRAM::
 
-    core area = (cell area * 1.20 + 8 * 70,849.89 um2) / 0.56
+    core area = (678,177 um2 + 8 * 70,849.89 um2) / 0.56 = 2,223,171 um2
 
-The cell area is that of the synthesized netlist after scan replacement and
-before the clock trees, 560,878 um2 for this RTL. The factor 1.20 covers the
-clock trees, hold and setup repair, antenna diodes and scan wiring buffers that
-the flow adds after synthesis, and is the growth measured from the synthesized
-to the routed netlist in the first complete pass (run R1 in the run record gave
-670,103 um2 after the trees, a factor of 1.195). With 566,799 um2 of SRAM this
-gives a core of 2.209 mm2, or 1,820.16 by 1,213.38 um on the site and row grids,
-inside a die of 1,860.48 by 1,258.74 um.
+On the site (0.48 um) and row (3.78 um) grids this is a core of 1,825.92 by
+1,217.16 um (322 rows), inside a die of 1,866.24 by 1,262.52 um, or 2,356,165
+um2. The locked limit on the die area is 2,356,920 um2, and closure may not
+grow the outline. The core margins of 20.16 um (x) and 22.68 um (y) hold the
+core ring and put the core's corner on the site, row and track grids.
 
-The first estimate of the plan took 32,000 cells of about 17 um2 and a factor of
-1.15, for a core of 1,787 by 1,191 um. The outline above replaces it and is
-fixed at RTL freeze (section 11).
+Runs R1 to R6 sized the core from the synthesized cell area grown by a factor
+of 1.20 (1,820.16 by 1,213.38 um in R6). The first estimate of the plan took
+32,000 cells of about 17 um2 and a factor of 1.15, for a core of 1,787 by
+1,191 um.
 
 8.2 Arrangement
 ---------------
@@ -570,8 +569,8 @@ bank 3 (MX). Banks 4 to 7 stand likewise in the east column. The macro's pins
 lie on its lower edge in R0, so both pin rows of a pair face the 90 um channel
 between them.
 
-A column is 4 x 118.78 + 2 x 90 = 655 um tall, against a core height of 1,213
-um. The remaining 558 um of each side holds the stream and capture unit (west)
+A column is 4 x 118.78 + 2 x 90 = 655 um tall, against a core height of 1,217
+um. The remaining 562 um of each side holds the stream and capture unit (west)
 and the fit, servo and focus output (east). A channel holds the request, write
 data and output registers of its two banks (216 scan flops, 13,700 um2), their
 hold delay cells (about 2,800 um2, section 10.5) and their clock gates. That is
@@ -582,34 +581,53 @@ Global routing then overflowed at the mouth of the west upper channel, where the
 bank buses, the rotation stage and the stream unit meet (runs R1 and R2), so the
 channel is 90 um.
 
-
+The SRAM's data outputs (``A_DOUT``) may drive at most 64 fF at every corner,
+which leaves no room for a wire across the channel. Each bit of a bank's
+output register (``read_word_q``) is therefore placed by
+``scripts/slice_place.tcl`` right under its pin (R0 bank) or over it (MX
+bank), in the two rows next to the keep-out, with even bits in the nearer row
+and odd bits in the other. The pins stand 11.24 um apart and a scan flop is
+16.8 um wide, so the two rows are needed. The 384 sites join the lane sites in
+the slice report (section 8.4). In run R6, where the placer chose these
+registers' places, bank 0's outputs drove up to 73.3 fF at the typical corner.
 
 8.4 Lane columns
 ----------------
 
-The lane region between the bank columns is 1,820 - 2 x 596.5 = 627 um wide, or
-about 607 um inside the macro halos. Lane k occupies column k, at a pitch of the
-region's width over LANES, about 76 um at LANES 8. A scan flop is 16.8 um wide,
-so no more than three registers stand side by side (50.4 um), which leaves about
-24 um of the column for the Booth recoders, compressor tree and adders.
+The lane region between the bank columns is 1,825.92 - 2 x 596.48 = 633 um
+wide, or 613 um inside the macro halos. Lane k occupies column k, at a pitch
+of the region's width over LANES, 76.6 um at LANES 8. A scan flop is 16.8 um
+wide, so no more than four registers stand side by side (67.2 um), which
+leaves the rest of the column for the Booth recoders, compressor tree and
+adders.
 
-The lane's registers are placed in tiers along its column, from top to bottom in
-pipeline order. A tier holds up to three registers at fixed x offsets, with
+The lane's registers are placed in tiers along its column, from top to bottom
+in pipeline order. A tier holds up to four registers at fixed x offsets, with
 bit i on row i of 3.78 um. The tiers of one lane are listed below.
 
-+--------+--------------------------------------------------------+----------+
-| Tier   | Registers (bits)                                       | Rows     |
-+========+========================================================+==========+
-| 1      | Lane word (48), partial sum (25), partial carry (25)   | 48       |
-+--------+--------------------------------------------------------+----------+
-| 2      | Product (25), accumulator (40), score (33)             | 40       |
-+--------+--------------------------------------------------------+----------+
++--------+------------------------------------------------------------+----------+
+| Tier   | Registers (bits)                                           | Rows     |
++========+============================================================+==========+
+| 1      | Lane word (48), live bin real (12) and imaginary (12),     | 48       |
+|        | bin valid, odd, first and last (1 each, in one slot)       |          |
++--------+------------------------------------------------------------+----------+
+| 2      | Partial sum (25), partial carry (21), product (25)         | 25       |
++--------+------------------------------------------------------------+----------+
+| 3      | Accumulator (33), score (33)                               | 33       |
++--------+------------------------------------------------------------+----------+
 
-The two tiers take 88 rows, or 333 um of the column. The sites are placed by
-``scripts/slice_place.tcl`` and fixed before global placement, and the multiply
-and adder logic is placed around them. ``scripts/slice_report.tcl`` reports
-each register's distance from its site in the routed database, and none may
-exceed 5 um.
+The live bin and its control bits are held once per lane (``lane_*_q`` in the
+stream unit), so that the broadcast along the top of the lane region is a
+wire of its own cycle and each lane's multipliers start from registers in
+their own column. Synthesis would merge the eight equal copies into one
+register, so the flow marks them to be kept. In run R6, where they had been
+merged, the worst setup path started at that single register.
+
+The sites are placed by ``scripts/slice_place.tcl`` and fixed before global
+placement, and the multiply and adder logic is placed around them.
+``scripts/slice_report.tcl`` reports each register's distance from its site
+in the routed database, for the lane registers and the bank output registers
+apart, and none may exceed 5 um.
 
 9. Power grid
 =============
@@ -747,30 +765,148 @@ sign-off timing measures them.
 
 ``clk`` and ``aclk`` each get a tree of their own from ``sg13g2_buf_16``,
 ``sg13g2_buf_8`` and ``sg13g2_buf_4`` cells, with leaf clusters of at most 8
-sinks, because the kit's Liberty limits every net to a fanout of 8. The clock
-gates are sinks of their register tree, and each gated branch gets its own
-subtree. The SRAM clock pins are taken off the clock net while the trees are
-built and then hung on the nearest ungated ``clk`` leaf with a free load, so
-that the banks are clocked with their registers and no clock gate can stop
-them. After the trees are built, the mean register arrival of ``aclk`` is
-brought within half a buffer delay of that of ``clk`` by buffers at its root,
-and the SDC is read again, which moves the port budgets onto the mean arrival.
-Setup and hold are then repaired at the slow and the fast corner together.
+sinks, because the kit's Liberty limits every net to a fanout of 8. The tree
+builder gives each gated branch its own subtree and hangs the clock gates on
+a tree of their own, which does not see the depth of the subtree below each
+gate. In run R6 this left the registers behind the gates up to 0.43 ns after
+the ungated ones at the slow corner.
 
-11.2 Closure on the routed database
+The tree step therefore balances the branches after the build. A sink group
+is the set of register and SRAM clock pins on one net, and a branch is the
+ungated part of a clock or the part below one gate. Each late gate is first
+moved up its tree by its lateness. The latest group of the clock then sets
+the target. Each gate's branch is brought onto the target by moving the gate
+to a nearby net that arrives when it should, or by buffers in front of it,
+and each group onto the target in the same way, or by a smaller leaf buffer
+where less than a buffer delay is missing. The delays are those of the
+placement parasitics at the slow corner without derates. No sink changes
+its gate, and the step stops with an error if one would. The SRAM clock pins
+are taken off the clock net while the trees are built and then each gets a
+leaf buffer of its own on the ungated ``clk`` tree, so that no clock gate can
+stop a bank and the macro pin's load slows no register leaf. After the
+balance, ``aclk`` is delayed at its root toward the mean arrival of ``clk``,
+each clock is balanced again on the legal placement and aimed at the target
+of ``clk``, and the SDC is read again, which moves the port budgets onto the
+mean arrival. Setup and hold are then repaired at the slow and the fast
+corner together.
+
+The trees must meet the limits below at each corner, with the OCV derates
+off. Skew is the spread of the clock arrival over every register and SRAM
+clock pin of a clock, and the insertion delay is the mean of those arrivals.
+``scripts/clock_report.tcl`` checks them per clock and reports each branch.
+
++--------------------------------------+-------------+-------------+
+| Quantity                             | Slow        | Fast        |
++======================================+=============+=============+
+| Skew of ``clk`` and of ``aclk``      | 0.15 ns     | 0.15 ns     |
++--------------------------------------+-------------+-------------+
+| Insertion delay of each clock        | 2.50 ns     | 1.25 ns     |
++--------------------------------------+-------------+-------------+
+| Insertion delay of ``aclk`` less     | 0.05 ns     | 0.05 ns     |
+| that of ``clk``, either sign         |             |             |
++--------------------------------------+-------------+-------------+
+
+The skew and the slow insertion delay follow from the SRAM read path of
+section 10.3, which keeps 1.2 ns after the macro's clock-to-output and the
+0.22 ns setup uncertainty. The output register's setup time takes 0.43 ns
+at the slow data slew and the buffered wire from the macro pin 0.36 ns, as
+timed in run R6, which leaves 0.41 ns for the clock. The macro's clock pin
+and its output register share nothing below the root, because one hangs on
+the ungated tree and the other behind the bank's read gate. The 5% early and
+late derates therefore act on both insertion delays and cost 0.10 times the
+insertion delay, 0.25 ns at 2.50 ns. The remaining 0.16 ns bounds the skew
+between the macro pin and its register, and the limit of 0.15 ns holds it
+for every pair of sinks. The fast limit is half the slow one, the ratio of
+the tree's delays between the corners in run R6 (1.034 over 2.267 ns).
+
+The chip may deliver ``clk`` and ``aclk`` up to 150 ps apart, and the SDC
+adds that skew to the uncertainty of the paths between the clocks
+(section 10.4). The block must not add more to it than the 50 ps of hold
+uncertainty, so the two insertion delays match within 0.05 ns.
+
+11.2 Buffering at global route
+------------------------------
+
+The long buses, from the bank output registers toward the rotation stage and
+from the stream unit along the lane region, are buffered at global route,
+before detailed routing, so that the ECO on the routed database only trims.
+The global-route parasitics take each layer's capacitance scaled to the
+corner as the extracted parasitics are (1.12 at the slow corner, 0.88 at the
+fast), and ``repair_design`` keeps 10% of each capacitance and slew limit in
+hand. In run R6, which repaired at global route with nominal capacitance and
+no margin, 17 pins ended over their capacitance limit at the slow corner.
+
+11.3 Closure on the routed database
 -----------------------------------
 
 The last setup, hold and capacitance misses are repaired on the routed
 database by a scripted ECO stage. The parasitics are extracted with the kit's
 rules in a session of their own, and their capacitance is scaled by 1.12 for
-the slow corner and by 0.88 for the fast corner. Every port that switches gets
-a buffer, and only the nets whose pins changed are routed again. The stage
-runs twice, so that the second round sees the extracted wires of the nets that
-the first round routed again, which the first could only estimate.
+the slow corner and by 0.88 for the fast corner. A driver whose extracted load
+is within 15% of its limit, or over it, is first sized up one drive strength
+at a time, judged on the extracted wire at each of the slow, typical and fast
+corners, because ``repair_design`` sees routed nets by estimate only
+(EST-0027). Every port that switches gets a buffer, and only the nets whose
+pins or cells changed are routed again. The stage runs twice, so that the
+second round sees the extracted wires of the nets that the first round routed
+again, which the first could only estimate. ``make electrical-report`` lists
+the worst extracted loads and slews against their limits at each corner, and
+the ten worst setup paths of each clock, from the final database.
 
-11.3 RTL freeze
+11.4 RTL freeze
 ---------------
 
 The RTL is frozen from the commit that lands the first routed block, run R6
 (the README names it). From then on an RTL change needs a reason from a report, a
 review or a failing test. The outline of section 8.1 is fixed with it.
+
+One change was made after the freeze. The sign-off ``rtl`` report of run R6
+found 7 of 4,395 registers that differ from the RTL, all behind bit 9 of the
+peak fit's error base (``error_base_q``). That bit, like bits 0 to 8, holds the
+same value whenever it is loaded, because the error base is a whole number of
+planes less the constant ``ERROR_CENTRE`` (``512 * (LANES - 1)``), so synthesis
+tied it while the check starts both designs from random states. The register
+now holds bits 15 to 10 only, and the constant low bits are added where the
+error is formed. The function is unchanged, and the testbench, the model
+comparison and the mutants pass on the changed RTL.
+
+12. Chip-level read-back tolerance
+==================================
+
+The chip-level read-back (Integration Notes, section 10) times a wrapper with
+a register on every port twice, once with the block's abstract and Liberty
+views and once flat with its netlist and parasitics. For every port register,
+the setup and the hold slack of the two must agree within 0.10 ns at each
+corner of the views, and a register that is timed in one and not in the
+other fails.
+
+The views are written from the same netlist, parasitics and derates as the
+flat timing, so the two differ only through the conditions at the pins that a
+view cannot carry. The terms are listed below at the slow corner, where the
+cells respond most to a transition.
+
++-------------------------+------------------------------------------------------------+------------+
+| Term                    | Cause                                                      | Bound      |
++=========================+============================================================+============+
+| Clock pin transition    | The views are written with an ideal edge at ``clk`` and    | 0.07 ns    |
+|                         | ``aclk``. The first buffer of each tree (``sg13g2_buf_16`` |            |
+|                         | on ``clk``, ``sg13g2_buf_8`` on ``aclk``) slows by 0.56 ns |            |
+|                         | per ns of input transition between 0.019 and 0.097 ns.     |            |
+|                         | The wrapper's ``sg13g2_buf_8`` gives it 0.12 ns (run R6).  |            |
+|                         | The error has one sign for all inputs and the opposite     |            |
+|                         | sign for all outputs.                                      |            |
++-------------------------+------------------------------------------------------------+------------+
+| Input wire              | The input arcs count from the first load of each port,     | 0.02 ns    |
+|                         | behind ``sg13g2_buf_4``, which the wrapper also uses. The  |            |
+|                         | wire from the pin to that load is left out of the arc. On  |            |
+|                         | ``s_axis_tuser[3]``, one of the longest input nets at      |            |
+|                         | 66 fF, it took 0.011 ns at the slow corner in run R6.      |            |
++-------------------------+------------------------------------------------------------+------------+
+| Output tables           | Clock-to-output arcs are tables over seven loads from      | 0.01 ns    |
+|                         | 1 to 300 fF and are interpolated between them.             |            |
++-------------------------+------------------------------------------------------------+------------+
+
+The sum is 0.10 ns. At the typical and fast corners the cells respond less
+to a transition, so the same bound holds with margin. A wider difference means
+that a view lost or misplaced an arc, as the comparison's self-test shows by
+removing one.
