@@ -525,8 +525,11 @@ proc balance_clock {clock} {
             if {abs($shift) <= $::tree_pad_window} {
                 continue
             }
-            dict set shifts $branch $shift
-            incr changes [shift_pin $clock $clock [$gate findITerm $::clock_gate_clock_pin] $gate $shift 0]
+            # A gate that stays where it is leaves its groups to be trimmed alone
+            if {[shift_pin $clock $clock [$gate findITerm $::clock_gate_clock_pin] $gate $shift 0]} {
+                dict set shifts $branch $shift
+                incr changes
+            }
         }
     }
 
@@ -683,13 +686,32 @@ foreach clock $tree_clocks {
 }
 
 # Legalizing moves the new cells by up to 50 um, so the balance runs again
-# on the legal placement, with every clock aimed at the reference target.
-detailed_placement
-unset_timing_derate
-estimate_parasitics -placement
+# on the legal placement, with every clock aimed at the reference target,
+# and the placement is legalized after each round.
 foreach clock $tree_clocks {
-    dict set ::targets $clock [dict get $::targets $tree_reference_clock]
-    balance_rounds $clock $tree_touch_rounds
+    set offset 0.0
+    if {[dict exists $tree_routed_offsets $clock]} {
+        set offset [dict get $tree_routed_offsets $clock]
+    }
+    dict set ::targets $clock [expr {[dict get $::targets $tree_reference_clock] + $offset}]
+}
+for {set round 1} {$round <= $tree_touch_rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set changes 0
+    foreach clock $tree_clocks {
+        measure_pads
+        incr changes [lindex [balance_clock $clock] 0]
+    }
+    puts "Balance on the legal placement, round $round: $changes changes"
+    if {$changes == 0} {
+        break
+    }
+}
+detailed_placement
+global_connect
+
+foreach clock $tree_clocks {
     set after [sink_branches $clock]
     dict for {pin branch} [dict get $branches $clock] {
         if {![dict exists $after $pin] || [dict get $after $pin] ne $branch} {
@@ -697,8 +719,6 @@ foreach clock $tree_clocks {
         }
     }
 }
-detailed_placement
-global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree built
@@ -714,12 +734,32 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
+# The tree cells are held in place while the hold buffers are legalized and
+# the rows are mirrored, because mirroring the leaf buffers after the balance
+# moved sink groups by up to 0.02 ns.
+set tree_cells {}
+foreach clock $tree_clocks {
+    walk_tree $clock
+    foreach net $::tree_nets {
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+            lappend tree_cells [$driver getInst]
+        }
+    }
+}
+foreach inst $tree_cells {
+    $inst setPlacementStatus FIRM
+}
+
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 
 write_db $build_dir/4_cts.odb

@@ -45,7 +45,13 @@ set tree_pad_window      0.020
 set tree_tap_range       0.300
 set tree_tap_distance    150
 set tree_balance_rounds  8
-set tree_touch_rounds    3
+set tree_touch_rounds    8
+
+# Once routed and extracted, aclk's mean arrival read 0.13 ns earlier against
+# clk's than at the tree stage (run R9), because its gates hang near the root
+# on long wires that the placement estimate reads slow. aclk is aimed that
+# much later on the legal placement.
+set tree_routed_offsets  {aclk 0.12}
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
