@@ -140,11 +140,11 @@ now covers.
 
 Later work that changes the architecture gets the same review.
 
-3. Coverage in the first routed pass
-====================================
+3. Coverage in the release run
+==============================
 
-Each finding was covered as below in run R6, the first complete pass from RTL
-to GDS (Run record, runs R1 to R6).
+Each finding was covered as below in run R10, the release run made by
+``make signoff`` from a fresh clone (Run record, runs R7 to R10).
 
 +--------+--------------------------------------------------------------------+
 | No.    | What ran, and its result                                           |
@@ -155,10 +155,10 @@ to GDS (Run record, runs R1 to R6).
 | DR-2   | ``make scan-sim`` shifts a pattern through all eight chains of the |
 |        | final netlist with the resets inactive, from three start states,   |
 |        | and every chain passes. Because every reset is synchronous, a      |
-|        | reset cannot act during shift at all, and a copy of the placed     |
-|        | netlist with the test-mode bypass removed also shifted correctly.  |
-|        | The run therefore shows that the chains load, not that the bypass  |
-|        | is needed for it.                                                  |
+|        | reset cannot act during shift at all, and in run R6 a copy of the  |
+|        | placed netlist with the test-mode bypass removed also shifted      |
+|        | correctly. The run therefore shows that the chains load, not that  |
+|        | the bypass is needed for it.                                       |
 +--------+--------------------------------------------------------------------+
 | DR-3   | ``+test=servo`` and ``+test=core_reset`` pass.                     |
 +--------+--------------------------------------------------------------------+
@@ -167,33 +167,61 @@ to GDS (Run record, runs R1 to R6).
 | DR-5   | ``+test=reset_sweep`` passes, and the sign-off crossing check      |
 |        | finds only the two listed reset synchronizers.                     |
 +--------+--------------------------------------------------------------------+
-| DR-6   | All 1,480 slice registers are on their sites in the routed         |
-|        | database (largest displacement 0.000 um, ``make slice-report``).   |
+| DR-6   | All 2,088 slice registers, the 1,704 lane registers and the 384    |
+|        | bank output registers, are on their sites in the routed database   |
+|        | (largest displacement 0.000 um, ``make slice-report``).            |
 +--------+--------------------------------------------------------------------+
-| DR-7   | The CI floorplan check traces seven ``clk`` chains of 557 to 559   |
+| DR-7   | The floorplan check traces seven ``clk`` chains of 587 to 589      |
 |        | flops and one ``aclk`` chain of 149, none ending on a              |
-|        | synchronizer's first stage.                                        |
+|        | synchronizer's first stage, and ``make scan-sim`` shifts all eight.|
 +--------+--------------------------------------------------------------------+
 | DR-8   | Sign-off hold slack is positive in both modes at the slow, typical |
-|        | and fast corners (the README gives the figures).      |
+|        | and fast corners (the README gives the figures).                   |
 +--------+--------------------------------------------------------------------+
-| DR-9   | Utilization is 56.4% of a 1,820.16 by 1,213.38 um core at 1.5:1    |
-|        | (``make utilization-report``).                                     |
+| DR-9   | Utilization is 56.4% of a 1,825.92 by 1,217.16 um core at 1.5:1    |
+|        | (``make utilization-report``), the outline fixed at RTL freeze     |
+|        | inside the locked die area (sign-off ``goals``).                   |
 +--------+--------------------------------------------------------------------+
 
-The runs also found two faults of the floorplan, fixed as below.
+The runs also found the faults below, fixed as shown.
 
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | No.    | Failing case                         | Severity  | Fix                            | Covered by               |
 +========+======================================+===========+================================+==========================+
-| RF-1   | With 80 um channels the mouth of the | medium    | The channels are 90 um         | Global route of R3 to R6 |
-|        | west upper channel overflowed in     |           | (Specification, section 8.3).  | with no overflow         |
+| RF-1   | With 80 um channels the mouth of the | medium    | The channels are 90 um         | Global route of R3 to    |
+|        | west upper channel overflowed in     |           | (Specification, section 8.3).  | R10 with no overflow     |
 |        | global routing (61 edges in R1, 15   |           |                                |                          |
 |        | in R2).                              |           |                                |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | RF-2   | The core rows ran under the banks,   | high      | The rows under each bank and   | Sign-off DRC and LVS of  |
-|        | so the Metal1 rails crossed each     |           | its halo are cut before the    | R4 and R6                |
+|        | so the Metal1 rails crossed each     |           | its halo are cut before the    | R4 to R10                |
 |        | bank's own Metal1: 114,216 DRC       |           | grid is built.                 |                          |
 |        | markers and 188,956 LVS faults in    |           |                                |                          |
 |        | R3.                                  |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| RF-3   | Bank 0's output registers stood up   | high      | Each output register bit is    | Sign-off ``electrical``  |
+|        | to 60 um from the SRAM, whose data   |           | placed at its pin in the pin   | and ``make slice-report``|
+|        | outputs drove 73.3 fF against 64 fF  |           | channel (Specification,        | of R10                   |
+|        | at the typical corner (R6).          |           | section 8.3).                  |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| RF-4   | The ECO judged routed nets by        | high      | Global route sees long wires   | Sign-off ``electrical``  |
+|        | estimate, so 17 pins ended over      |           | at their extracted capacitance | of R8 to R10, and the    |
+|        | their capacitance limit (R6), and    |           | and buffers them, and the ECO  | electrical report        |
+|        | its own buffers made new misses      |           | sizes drivers on extracted     |                          |
+|        | (R7).                                |           | wires only (Specification,     |                          |
+|        |                                      |           | sections 11.2 and 11.3).       |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| RF-5   | Synthesis merged the eight per-lane  | medium    | The copies are kept and placed | Sign-off ``slack`` of R10|
+|        | live-bin registers into one, which   |           | in their lane columns          | and the slice report     |
+|        | set the worst setup path (R6,        |           | (Specification, section 8.4).  |                          |
+|        | +0.062 ns).                          |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| RF-6   | A bit of the peak fit's error base   | low       | The register holds its varying | Sign-off ``rtl`` of R7 to|
+|        | was constant once loaded, and the    |           | bits only (Specification,      | R10                      |
+|        | ``rtl`` check found 7 registers that |           | section 11.4).                 |                          |
+|        | differ (R6).                         |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| RF-7   | Registers behind clock gates arrived | medium    | The tree step balances every   | ``make clock-report``    |
+|        | up to 0.43 ns after the ungated ones | (open)    | gate branch (Specification,    | of R10, listed in        |
+|        | (R6).                                |           | section 11.1).                 | ``signoff/pending``      |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+

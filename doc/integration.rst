@@ -6,7 +6,8 @@
 Westbury-ZDR Integration Notes
 ==============================
 
-Westbury-ZDR is delivered as a hard block of 1,860.48 x 1,258.74 um with its
+This is version 1.0 of the block, built and signed off from commit 0c8d4dd.
+Westbury-ZDR is delivered as a hard block of 1,866.24 x 1,262.52 um with its
 origin at the lower left corner. Its signals are routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps across the whole outline, and TopMetal2 is
 left to the chip. Every signal pin lies on the outline, on Metal3 on the west
@@ -14,7 +15,7 @@ and east edges and on Metal4 on the north and south edges. ``make views``
 writes the hand-off files listed in section 9 from the final database into
 ``build/westbury_zdr/views/``, and ``make readback`` reads them back at the
 chip level (section 10). Figures that depend on the layout are those of run
-R6 and are marked so.
+R10, the release run of version 1.0 (commit 0c8d4dd), and are marked so.
 
 1. Clocks
 =========
@@ -42,15 +43,15 @@ is not covered by the block's timing.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins. The chip's registers on the block's ports must
 therefore be clocked near that arrival, which the chip's clock tree must
-balance to. The mean arrivals of run R6, measured from an ideal edge at the
+balance to. The mean arrivals of run R10, measured from an ideal edge at the
 block's clock pin, are given below.
 
 +----------+---------------------+---------------------+
 | Clock    | Slow corner         | Fast corner         |
 +==========+=====================+=====================+
-| ``clk``  | 2.306 ns            | 1.016 ns            |
+| ``clk``  | 2.205 ns            | 0.977 ns            |
 +----------+---------------------+---------------------+
-| ``aclk`` | 2.226 ns            | 0.970 ns            |
+| ``aclk`` | 2.179 ns            | 0.945 ns            |
 +----------+---------------------+---------------------+
 
 2. Outline and pins
@@ -245,15 +246,15 @@ inside the block.
 The limit of 3% static drop on each rail covers the chip and the block
 together, because their drops add. The block's own drop, measured from its
 TopMetal1 straps at the typical corner with the activity of the sustained
-workload, is given below for run R6. The chip's grid may therefore drop no
+workload, is given below for run R10. The chip's grid may therefore drop no
 more than the remainder up to the straps.
 
 +----------+--------------------+--------------------+------------------------+
-| Rail     | Block drop, R6     | Limit, both levels | Left to the chip       |
+| Rail     | Block drop, R10    | Limit, both levels | Left to the chip       |
 +==========+====================+====================+========================+
-| ``VDD``  | 2.8 mV (0.23%)     | 36 mV (3%)         | 33.2 mV (2.77%)        |
+| ``VDD``  | 1.9 mV (0.16%)     | 36 mV (3%)         | 34.1 mV (2.84%)        |
 +----------+--------------------+--------------------+------------------------+
-| ``VSS``  | 3.6 mV (0.30%)     | 36 mV (3%)         | 32.4 mV (2.70%)        |
+| ``VSS``  | 2.0 mV (0.17%)     | 36 mV (3%)         | 34.0 mV (2.83%)        |
 +----------+--------------------+--------------------+------------------------+
 
 The block's GDS contains no metal fill, and the block's DRC run leaves the
@@ -264,12 +265,12 @@ to the chip, which must fill around the block's shapes.
 =======
 
 The block has full scan in eight chains, each within one clock domain
-(Westbury-ZDR Specification, section 6). The chain lengths of run R6 are
+(Westbury-ZDR Specification, section 6). The chain lengths of run R10 are
 given below. The order of each chain is listed in
 ``westbury_zdr_scan_chains.tsv``.
 
 +------------+----------+---------------------------------+-----------------+
-| Chain      | Clock    | Ports                           | Flops, R6       |
+| Chain      | Clock    | Ports                           | Flops, R10      |
 +============+==========+=================================+=================+
 | 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
@@ -324,9 +325,9 @@ more than 5 um from its site.
        SLICE_SITES=slice/slice_sites.tsv openroad -exit slice/slice_report.tcl
 
 Both scripts find the registers by their instance names in the block's
-database. In run R6 the report, run from the views folder on the final
-database, found all 1,480 registers on their sites (largest displacement
-0.000 um).
+database. In run R10 the report, run from the views folder on the final
+database, found all 2,088 registers (1,704 in the lanes and the 384 bank
+output registers) on their sites (largest displacement 0.000 um).
 
 8. Antennas
 ===========
@@ -411,28 +412,28 @@ constrains it as a chip would. The steps are listed below.
 The comparison and the abstract check each have a self-test
 (``make readback-selftest``, ``make lef-gds-check-selftest``), which must see
 them fail on a view with one clock-to-output arc removed and on an abstract
-with one pin moved. The results of run R6 at the three corners are given
+with one pin moved. The results of run R10 at the three corners are given
 below.
 Slacks are the worst over the 139 timed port registers, and differences are
 Liberty less flat.
 
 +---------------------------------------+----------------+----------------+----------------+
-| Figure, run R6                        | Slow corner    | Typical corner | Fast corner    |
+| Figure, run R10                       | Slow corner    | Typical corner | Fast corner    |
 +=======================================+================+================+================+
-| Worst port setup slack, Liberty       | 2.678 ns       | 4.402 ns       | 4.614 ns       |
+| Worst port setup slack, Liberty       | 3.060 ns       | 4.332 ns       | 4.571 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port setup slack, flat          | 2.625 ns       | 4.377 ns       | 4.613 ns       |
+| Worst port setup slack, flat          | 3.024 ns       | 4.332 ns       | 4.570 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, Liberty        | 0.429 ns       | 0.254 ns       | 0.138 ns       |
+| Worst port hold slack, Liberty        | 0.210 ns       | 0.120 ns       | 0.046 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, flat           | 0.454 ns       | 0.268 ns       | 0.145 ns       |
+| Worst port hold slack, flat           | 0.232 ns       | 0.132 ns       | 0.052 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest setup difference              | +0.053 ns      | +0.025 ns      | +0.007 ns      |
+| Largest setup difference              | +0.037 ns      | +0.013 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest hold difference               | +0.053 ns      | +0.024 ns      | +0.007 ns      |
+| Largest hold difference               | +0.037 ns      | +0.013 ns      | +0.006 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Block setup and hold slack, hand-off  | +0.062 ns,     | +1.357 ns,     | +1.956 ns,     |
-| SDC alone (func)                      | +0.236 ns      | +0.149 ns      | +0.080 ns      |
+| Block setup and hold slack, hand-off  | +0.171 ns,     | +1.634 ns,     | +2.150 ns,     |
+| SDC alone (func)                      | +0.177 ns      | +0.129 ns      | +0.083 ns      |
 +---------------------------------------+----------------+----------------+----------------+
 
 The abstract check found the 181 signal pins and both supply pins in the GDS,

@@ -786,9 +786,19 @@ leaf buffer of its own on the ungated ``clk`` tree, so that no clock gate can
 stop a bank and the macro pin's load slows no register leaf. After the
 balance, ``aclk`` is delayed at its root toward the mean arrival of ``clk``,
 each clock is balanced again on the legal placement and aimed at the target
-of ``clk``, and the SDC is read again, which moves the port budgets onto the
-mean arrival. Setup and hold are then repaired at the slow and the fast
-corner together.
+of ``clk``, with the placement legalized after every round, and the SDC is
+read again, which moves the port budgets onto the mean arrival. Setup and
+hold are then repaired at the slow and the fast corner together, with the
+tree's cells held in place. Once routed, ``aclk``'s mean arrival read 0.13 ns
+earlier against ``clk``'s than at the tree stage (run R9), because the
+balance hangs its gates near the root on long wires, so ``aclk`` is aimed
+0.12 ns later.
+
+The balance rests on placement parasitics. Once routed and extracted, each
+branch's arrival moves by its own amount, and in run R9 these moves spread
+over 0.24 ns (standard deviation 0.05 ns over 84 branches) whatever
+resistance the estimate took for the clock wires, so a tree that meets the
+limits below at the tree stage need not meet them after routing.
 
 The trees must meet the limits below at each corner, with the OCV derates
 off. Skew is the spread of the clock arrival over every register and SRAM

@@ -44,6 +44,23 @@ is placed standard-cell area without fill.
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 | R6   | 8       | GDS, sign-off | +0.062   | 0       | +0.080  | 0        | 0       | 678,177   | 56.4% of 2.209 mm2   |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R7   | 8       | GDS, sign-off | -0.075   | -0.075  | +0.081  | 0        | 0       | 690,559   | 56.6% of 2.222 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R8   | 8       | GDS, sign-off | +0.251   | 0       | +0.077  | 0        | 0       | 695,002   | 56.8% of 2.222 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R9   | 8       | GDS, sign-off | +0.295   | 0       | +0.076  | 0        | 0       | 691,887   | 56.6% of 2.222 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R10  | 8       | GDS, sign-off | +0.171   | 0       | +0.083  | 0        | 0       | 685,682   | 56.4% of 2.222 mm2   |
+|      |         | (release)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+
+Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
+placement onward in scratch checkouts, and their sign-off runs were made
+outside the project folder, so the locked limits were not compared. R9 and
+R10 ran ``make signoff`` from a fresh clone with an empty ``build/``: R9 at
+commit 7c48aea (SIGNOFF FAIL, only because ``signoff/pending`` still held a
+row for ``electrical``, which passed) and R10 at commit 0c8d4dd (SIGNOFF
+PASS, the release run of version 1.0).
 
 2. Records
 ==========
@@ -52,3 +69,13 @@ The record of each run that decided something is in its own file:
 
 * ``p1_p2_placement.rst``: first placement, synthesis mapping, lane count.
 * ``r1_r6_first_pass.rst``: scan stitching, global-route overflow, antennas, the first sign-off runs and the timing ECO (R1 to R6).
+* ``r7_r10_closure.rst``: capacitance, the RTL change, setup margin, clock skew and antennas on the fixed outline, to the release run (R7 to R10).
+
+The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
+``r10_signoff.txt``, those of R10's ``signoff run --release`` in
+``r10_release.txt``, and short excerpts of R10's reports in
+``r10_excerpts.txt`` (sign-off's worst paths, loads, slews and drop, written by
+``scripts/report_excerpts.py``),
+``r10_electrical.txt`` (``make electrical-report``) and
+``r10_clock_report.txt`` (``make clock-report``). ``signoff.csv`` holds the
+figures that R10 recorded.

@@ -8,36 +8,44 @@ and closes a four-depth PI servo that sends a 16-bit focus code to the actuator
 DAC interface. Configuration and status use AXI4-Lite. The block is hardened
 flat on IHP SG13G2 at 137.5 MHz with `LANES` = 8 correlation lanes.
 
-![Routed layout, run R6](runs/westbury_zdr_routed.png)
+![Routed layout, run R10](runs/westbury_zdr_routed.png)
 
-**Status: routed, not signed off.** The block is routed to GDS, and the full
-sign-off run of `make signoff` ends SIGNOFF OPEN: 27 checks pass, and `electrical`
-(capacitance on 17 pins) and `rtl` (a register that synthesis ties off) are
-open. The project's own clock skew report misses its 0.30 ns. Each miss is
-listed in `signoff/pending` with its figure. The RTL is frozen (see below).
+**Version 1.0, commit 0c8d4dd: signed off.** `make signoff` from a fresh
+clone of that commit ended SIGNOFF PASS (29 checks passed), and the
+release bars of `signoff run --release` passed too (30 checks). Every project check
+passes except the clock report: the routed trees miss the 0.15 ns skew
+limit of Specification 11.1 (`clk` 0.381 ns at the slow corner), which
+`signoff/pending` lists with its cause. Later commits change only the
+documents, the run records and the wording of `signoff/pending`.
 
 ## Targets and results
 
-The figures come from run R6 (`runs/runs.rst`), measured by the full
-`signoff run` that `make signoff` made and by the project's own checks that it
-runs after it. The run's figures are in `runs/signoff.csv` and its verdict
-lines in `runs/r6_signoff.txt`.
+The figures come from run R10 (`runs/r7_r10_closure.rst`), made by `make
+signoff` from a fresh clone of commit 0c8d4dd with an empty `build/` at 8
+threads: the full `signoff run` with `--record` and the project's own checks
+after it. The run's figures are in `runs/signoff.csv`, its verdict lines in
+`runs/r10_signoff.txt` (and those of the release bars in
+`runs/r10_release.txt`), and short report excerpts in `runs/r10_excerpts.txt`,
+`runs/r10_electrical.txt` and `runs/r10_clock_report.txt`.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured, R10 | Source |
 |---|---|---|---|
-| Core clock | 7.2727 ns, slow corner with OCV | setup +0.062 ns, TNS 0 (`func`); typical +1.364, fast +1.957 | sign-off `slack`, R6 |
-| Hold, slow and fast, both modes | no negative slack | +0.080 ns fast, +0.149 typical, +0.236 slow (both modes) | sign-off `slack`, R6 |
-| AXI4-Lite clock | 14.5454 ns | met (within the figures above) | sign-off `slack`, R6 |
+| Core clock | 7.2727 ns, slow corner with OCV | setup +0.171 ns, TNS 0 (`func`); typical +1.636, fast +2.148; `shift` +35.109 slow | sign-off `slack` |
+| Hold, both modes | no negative slack; at least +0.05 ns fast (project) | +0.083 ns fast, +0.129 typical, +0.177 slow (`func`); +0.083, +0.155, +0.249 (`shift`) | sign-off `slack` |
+| AXI4-Lite clock | 14.5454 ns | met (within the figures above) | sign-off `slack` |
 | Throughput | one plane per 256 cycles | 256 cycles | bench `+test=workload` |
-| Latency | at most 30 cycles | 25 cycles (bench count) | bench `+test=workload` |
-| Logic cells | about 32,000 planned | 31,794 (buffers and ties aside) | sign-off `size` |
-| Utilization | 56% in a 1.5:1 rectangle | 56.4%, core 1,820.16 x 1,213.38 um (1.5001:1) | sign-off `placement`, `make utilization-report`, R6 |
-| Slice displacement | at most 5 um | 0.000 um, 1,480 registers | `make slice-report`, R6 |
-| Static IR drop | 3% per rail | 0.30% (3.6 mV) | sign-off `ir`, R6 |
-| DRC and LVS | clean | clean (density not checked by the deck run) | sign-off `drc`, `lvs`, R6 |
-| Slew, capacitance, fanout | Liberty's limits | 17 pins over capacitance at slow, 3 at typical (pending) | sign-off `electrical`, R6 |
-| Clock skew | project's 0.30 ns | `clk` 0.426 ns slow, 0.212 ns fast (pending) | `make clock-report`, R6 |
-| Power | not limited | 66.9 mW at the workload, typical corner | sign-off `power`, R6 |
+| Latency | at most 30 cycles | 25 cycles | bench `+test=workload` |
+| Logic cells | about 32,000 planned | 32,311 (buffers and ties aside) | sign-off `size` |
+| Die area | at most 2,356,920 um2 (locked goal) | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
+| Utilization | 56% in a 1.5:1 rectangle | 56.4% (685,682 um2 of cells, 566,799 um2 of SRAM), core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
+| Slice displacement | at most 5 um | 0.000 um, 2,088 registers (1,704 lane, 384 bank output) | `make slice-report` |
+| Static IR drop | 3% per rail | 0.17% (2.0 mV) | sign-off `ir` |
+| DRC and LVS | clean | clean (density not checked by the deck run) | sign-off `drc`, `lvs` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 249.6 of 300 fF, worst slew 0.586 of 0.595 ns (bank 0 `A_MEN`), worst SRAM data output 8.0 of 64 fF (typical) | sign-off `electrical`, `make electrical-report` |
+| Antennas, stricter deck | ratio at most 220 | none over 220; one at 202.8 (`scan_in[0]` net), none into an SRAM input | `make antenna-strict` |
+| Clock skew and insertion | Specification 11.1 | **missed**: `clk` skew 0.381 ns slow and 0.236 fast, `aclk` 0.226 slow, against 0.15 ns (pending); insertion 2.166 and 0.995 ns, `aclk` less `clk` -0.017 ns, within their limits | `make clock-report` |
+| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.037 ns slow, +0.013 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | `make readback` |
+| Power | not limited | 66.8 mW at the workload, typical corner | sign-off `power` |
 
 ## Layout of the repository
 
@@ -45,13 +53,13 @@ lines in `runs/r6_signoff.txt`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `westbury_zdr` |
 | `tb/` | reference model, self-checking testbench, four-state reset bench, cell models for the scan simulation |
-| `tests/cases/` | test inputs written by the project (full-scale pattern, vertex ties) |
+| `tests/cases/` | test inputs written by the project (full-scale pattern, vertex ties, chip-level wrapper) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`lib/`), block files (`westbury_zdr/`), Yosys script |
-| `scripts/` | slice placement, scan shift and reset simulations, reports, checks, CI and sign-off scripts |
+| `scripts/` | slice placement, scan shift and reset simulations, reports, hand-off views, read-back, checks, CI and sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records, sign-off figures, layout pictures |
+| `runs/` | run table, run records, sign-off figures, report excerpts, layout pictures |
 
 ## Building and testing
 
@@ -66,25 +74,31 @@ database.
 scan, floorplan and grid, placement, scan stitching, clock trees, global and
 detailed routing, the timing ECO, final netlist, SPEF and stream-out), runs
 the full `signoff run` with `--record` into `runs/signoff.csv`, and then the
-project's own checks on the final database and netlist:
+project's own checks and the hand-off views:
 
 | Target | Check |
 |---|---|
 | `make scan-sim` | scan shift simulation of the final netlist through all eight chains (Verilator) |
 | `make reset-xsim` | four-state simulation in Icarus, no control output unknown after reset |
-| `make slice-report` | slice register displacement on the routed database, none over 5 um |
+| `make slice-report` | lane and bank output register displacement on the routed database, none over 5 um |
 | `make utilization-report` | utilization (cells and macros over the core, fill aside) and aspect ratio |
-| `make clock-report` | skew and insertion delay per clock at the slow and fast corner |
+| `make clock-report` | skew, insertion delay and the `aclk`/`clk` match per clock and branch at the slow and fast corner |
 | `make check-floorplan` | floorplan, pins, scan chains and layers |
+| `make antenna-strict` | the stricter KLayout antenna deck, made from the kit's at run time, on the final GDS |
+| `make readback` | chip-level wrapper timed with the block's LEF and Liberty and flat with its netlist and SPEF, compared port by port; LEF pins and boundary against the GDS; slice report from the views folder |
+| `make electrical-report` | worst extracted loads, slews and setup paths per corner (a report, no limit) |
 
-Each of these has a `-selftest` target that must see it fail on a broken
-input. The whole rebuild takes about 75 minutes at `THREADS=8`, and the
-sign-off run about 30 more. `make views` writes the hand-off views (LEF,
-Liberty at the slow and fast corner, netlist, SPEF, SDC, GDS) under
-`build/westbury_zdr/views/`, and `make picture` redraws the layout picture
-above from the final stage's image. The hand-off SDC sources the sign-off
-command's `/opt/signoff/sdc.tcl` for the mean clock arrival, and the Liberty
-views have not yet been read back by a chip-level run.
+Each check has a `-selftest` target that must see it fail on a broken
+input. The whole rebuild takes about 80 minutes at `THREADS=8`, and the
+sign-off run and own checks about 45 more. `make views` writes the hand-off
+views under `build/westbury_zdr/views/`: GDS, LEF, Liberty at the slow,
+typical and fast corner (each with a `_min` library for hold), the final
+netlist and a copy with supply pins, SPEF at each corner, a self-contained
+SDC per mode, the scan chain table and the slice placement scripts. The
+integration notes (`doc/integration.rst`) describe them, and their pin table
+(`doc/integration_pins.rst`) is generated from the LEF by `make views`.
+`make picture` redraws the layout picture above from the final stage's
+image.
 
 The four-state simulation runs on the synthesized and final netlists, not on
 the RTL, because Icarus 13 does not parse three constructs of the RTL
@@ -103,15 +117,18 @@ reset synchronizer, which only scan takes.
 ## RTL freeze
 
 The RTL is frozen from the commit that landed run R6. Its last change before
-the freeze corrected a comment in `rtl/zdr_reset_sync.sv`, after the scan
-shift simulation showed that the test-mode reset bypass serves capture cycles,
-not shift. From now on an RTL change needs a reason from a report, a review or
-a failing test.
+the freeze corrected a comment in `rtl/zdr_reset_sync.sv`. One change was
+made after it, with the sign-off `rtl` report of run R6 as its reason: the
+peak fit's error base held a bit that is constant once loaded, which
+synthesis tied, and the register now holds only its varying bits 15 to 10
+(`rtl/zdr_peak_fit.sv`, Specification 11.4). The testbench, the model
+comparison, coverage and the mutants pass on the changed RTL. Any further
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
-Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog, KLayout, the
-IHP SG13G2 PDK with its SRAM macros, OpenROAD-flow-scripts' IHP platform views
-and stream-out script (read in place), ImageMagick, GNU make and Python 3. The
-project's sign-off is the machine's `signoff` command; only its SIGNOFF PASS
-counts as signed off.
+Yosys (with `read_slang`), OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus
+Verilog, KLayout, the IHP SG13G2 PDK with its SRAM macros, OpenROAD-flow-scripts'
+IHP platform views and stream-out script (read in place), ImageMagick, GNU
+make and Python 3. The project's sign-off is the machine's `signoff` command;
+only its SIGNOFF PASS counts as signed off.
