@@ -21,7 +21,7 @@ export DESIGN LANES THREADS BUILD_DIR FLOW_DIR RTL_FILES
 # save_image renders without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final gds views picture signoff \
+.PHONY: all synth floorplan global-place place cts global-route route clock-eco eco final gds views picture signoff \
         scan-sim scan-sim-selftest reset-xsim reset-xsim-selftest clock-report utilization-report \
         clock-report-selftest utilization-report-selftest slice-report-selftest check-floorplan slice-report electrical-report \
         check-floorplan-selftest ci-checks ci-flow ci clean-flow antenna-strict antenna-strict-selftest FORCE
@@ -59,11 +59,17 @@ CTS_INPUTS       := $(BUILD_DIR)/3_place.odb $(COMMON_FILES) $(FUNC_SDC) \
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(COMMON_FILES) $(FUNC_SDC) \
                     $(FLOW_DIR)/lib/global_route.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(FLOW_DIR)/lib/reports.tcl
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(COMMON_FILES) $(FLOW_DIR)/lib/detail_route.tcl
-ECO_INPUTS       := $(BUILD_DIR)/5_route.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl \
-                    $(FLOW_DIR)/lib/extract.tcl \
+CLOCK_ECO_FILES  := $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/clock_eco.tcl $(FLOW_DIR)/lib/eco_route.tcl \
+                    $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/parasitics.tcl \
+                    $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl
+CLOCK1_INPUTS    := $(BUILD_DIR)/5_route.odb $(CLOCK_ECO_FILES)
+CLOCK2_INPUTS    := $(BUILD_DIR)/5_2_clock1.odb $(CLOCK_ECO_FILES)
+CLOCK3_INPUTS    := $(BUILD_DIR)/5_2_clock2.odb $(CLOCK_ECO_FILES)
+ECO_FILES        := $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl $(FLOW_DIR)/lib/eco_route.tcl \
+                    $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/parasitics.tcl \
                     $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
-ECO2_INPUTS      := $(BUILD_DIR)/5_3_eco.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl \
-                    $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
+ECO_INPUTS       := $(BUILD_DIR)/5_2_clock3.odb $(ECO_FILES)
+ECO2_INPUTS      := $(BUILD_DIR)/5_3_eco.odb $(ECO_FILES)
 FINISH_INPUTS    := $(BUILD_DIR)/5_4_eco.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/finish.tcl \
                     $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
 
@@ -88,7 +94,16 @@ $(STAMP_DIR)/grt: $(BUILD_DIR)/4_cts.odb FORCE
 $(STAMP_DIR)/route: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
-$(STAMP_DIR)/eco: $(BUILD_DIR)/5_route.odb FORCE
+$(STAMP_DIR)/clock1: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(CLOCK1_INPUTS))
+
+$(STAMP_DIR)/clock2: $(BUILD_DIR)/5_2_clock1.odb FORCE
+	$(call stamp,$(CLOCK2_INPUTS))
+
+$(STAMP_DIR)/clock3: $(BUILD_DIR)/5_2_clock2.odb FORCE
+	$(call stamp,$(CLOCK3_INPUTS))
+
+$(STAMP_DIR)/eco: $(BUILD_DIR)/5_2_clock3.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(STAMP_DIR)/eco2: $(BUILD_DIR)/5_3_eco.odb FORCE
@@ -123,12 +138,31 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) -log $(BUILD_DIR)/5_2_route.log $(FLOW_DIR)/lib/detail_route.tcl
 
-# Two rounds: the second sees the parasitics of the nets that the first
-# routed again, which the first could only estimate.
-$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
+# The clock balance on extracted arrivals (Specification 11.1) in three
+# rounds, then the timing ECO in two. Each round sees the parasitics of the
+# nets that the round before routed again, which it could only estimate.
+$(BUILD_DIR)/5_2_clock1.odb: $(STAMP_DIR)/clock1
 	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock1_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_route ECO_OUTPUT=5_2_clock1 \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock1.log $(FLOW_DIR)/lib/clock_eco.tcl
+
+$(BUILD_DIR)/5_2_clock2.odb: $(STAMP_DIR)/clock2
+	EXTRACT_DB=$(BUILD_DIR)/5_2_clock1.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock1_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock2_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_2_clock1 ECO_OUTPUT=5_2_clock2 \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock2.log $(FLOW_DIR)/lib/clock_eco.tcl
+
+$(BUILD_DIR)/5_2_clock3.odb: $(STAMP_DIR)/clock3
+	EXTRACT_DB=$(BUILD_DIR)/5_2_clock2.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock2_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock3_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_2_clock2 ECO_OUTPUT=5_2_clock3 \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock3.log $(FLOW_DIR)/lib/clock_eco.tcl
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
+	EXTRACT_DB=$(BUILD_DIR)/5_2_clock3.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock3_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 \
+	ECO_INPUT=5_2_clock3 ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 $(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2
@@ -171,6 +205,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 global-route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+clock-eco: $(BUILD_DIR)/5_2_clock3.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds

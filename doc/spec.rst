@@ -800,6 +800,39 @@ over 0.24 ns (standard deviation 0.05 ns over 84 branches) whatever
 resistance the estimate took for the clock wires, so a tree that meets the
 limits below at the tree stage need not meet them after routing.
 
+The trees are therefore balanced again on the routed database, on extracted
+arrivals, by a scripted stage between detailed routing and the timing ECO
+(``flow/lib/clock_eco.tcl``, settings in ``flow/westbury_zdr/eco.tcl``). It
+runs three rounds, each on the extraction of the round before. A node of a
+tree is a buffer or gate whose output net does not just feed one more buffer;
+its part is every clock pin below it, and its chain is the node with the
+buffers and gates above it whose nets drive nothing else. Nodes above more
+than 500 clock pins stay as built. Each part is measured by the middle of
+its slow-corner arrivals and the mean of its fast-corner arrivals, without
+derates. The target is first the arrival that most of ``clk``'s sink groups
+lie within 0.035 ns of; every late part is brought earlier toward it, the
+root first; then both clocks take as their target that arrival or the
+latest group less 0.035 ns, whichever is later, and every part is brought
+within 0.035 ns of it, earlier or later, in four passes. A part moves by
+the size of a buffer in its chain, one step at a time, judged by the timer
+on the extracted wires, which a change of size keeps; or by a pad put in
+front of its chain or a placed pad taken out, judged by a model (a pad's
+delay as measured on like buffers in the tree, a removal's as the delay
+from the pad's input to its load's), because a buffer put in or taken out
+leaves its nets without their extracted wires until the next extraction.
+No edit may move a pin of the part outside the window on the far side, or
+raise a sink's slew above 0.12 ns or a chain's above 0.25 ns. Only the nets
+whose pins changed are routed again.
+
+On run R10's routed database the first versions of this stage showed what
+it must not do. Trials that put a buffer in and took it out again left the
+net without its extracted wire (0.06 to 0.08 ns read as none), so every
+arrival was read 0.155 ns early on average and the routed result was worse
+than the start; and resizing buffers near the root, with legalization that
+held every other cell, moved cells by up to 180 um. Sizes are therefore
+tried in place, pads are decided on the model and made at the end, nodes
+near the root stay, and legalization leaves neighbouring cells free.
+
 The trees must meet the limits below at each corner, with the OCV derates
 off. Skew is the spread of the clock arrival over every register and SRAM
 clock pin of a clock, and the insertion delay is the mean of those arrivals.

@@ -31,25 +31,7 @@ report_stage_timing $build_dir/${eco_name}_start_timing.rpt
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Each net's pins and their places are noted, so that only the wires of
-# nets that the repair or legalization changed are taken out.
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-
+source $::env(FLOW_DIR)/lib/eco_route.tcl
 remove_fillers
 set before [net_pins]
 
@@ -140,36 +122,6 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 
-set rerouted 0
-dict for {name terms} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
-        continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "Nets to route again: $rerouted"
-
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
-# Rerouted nets can break the rule again, so the repair runs up to three
-# rounds.
-check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
-for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
-    remove_fillers
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
-    filler_placement $filler_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
-}
-global_connect
+route_changed_nets $before $build_dir/${eco_name}_drc.rpt $build_dir/${eco_name}_antenna.rpt
 
 write_db $eco_output.odb

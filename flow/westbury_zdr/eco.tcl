@@ -35,3 +35,28 @@ set cut_resistance {
     TopVia1 4.0
     TopVia2 2.2
 }
+
+# ----------------------------------------------------------------------------
+# Clock balance on the routed database (Specification 11.1)
+# ----------------------------------------------------------------------------
+# Every part of each tree, from a gate's branch down to one sink group, is
+# brought within the window of one target arrival at the slow corner, with
+# the fast corner's distance from its target weighted by the ratio of the
+# corners' arrivals. The window leaves half the 0.15 ns skew limit for the
+# moves of the wires routed again.
+set clock_eco_window     0.035
+# Sizes of the buffer that drives a group and of the buffers above it that
+# serve it alone, fastest first
+set clock_eco_leaf_sizes  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_eco_chain_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Pads that the balance may put in front of a chain
+set clock_eco_pad_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+# A pad's delay is measured on clock buffers whose load is this near, in um
+set clock_eco_pad_reach  20
+set clock_eco_steps      8
+set clock_eco_min_gain   0.005
+set clock_eco_max_slew   0.12
+set clock_eco_chain_slew  0.25
+set clock_eco_outside_weight 10.0
+# Largest subtree that the balance moves as a whole: a gate's branch
+set clock_eco_unit_sinks 500
