@@ -143,8 +143,10 @@ Later work that changes the architecture gets the same review.
 3. Coverage in the release run
 ==============================
 
-Each finding was covered as below in run R10, the release run made by
-``make signoff`` from a fresh clone (Run record, runs R7 to R10).
+Each finding was covered as below in run R10, the release run of version
+1.0 made by ``make signoff`` from a fresh clone (Run record, runs R7 to
+R10). Run R11, the release run of version 1.1, ran the same checks with the
+same verdicts (Run record, run R11), except where its row says otherwise.
 
 +--------+--------------------------------------------------------------------+
 | No.    | What ran, and its result                                           |
@@ -222,6 +224,9 @@ The runs also found the faults below, fixed as shown.
 |        | differ (R6).                         |           |                                |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | RF-7   | Registers behind clock gates arrived | medium    | The tree step balances every   | ``make clock-report``    |
-|        | up to 0.43 ns after the ungated ones | (open)    | gate branch (Specification,    | of R10, listed in        |
-|        | (R6).                                |           | section 11.1).                 | ``signoff/pending``      |
+|        | up to 0.43 ns after the ungated ones | (open)    | gate branch, and three rounds  | of R11: slow passes      |
+|        | (R6).                                |           | on the routed database balance | (0.134 ns), fast misses  |
+|        |                                      |           | every part again on extracted  | by 0.001 ns, listed in   |
+|        |                                      |           | arrivals (Specification,       | ``signoff/pending``      |
+|        |                                      |           | section 11.1).                 |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+

@@ -6,7 +6,7 @@
 Westbury-ZDR Integration Notes
 ==============================
 
-This is version 1.0 of the block, built and signed off from commit 0c8d4dd.
+This is version 1.1 of the block, built and signed off from commit 1727d2a.
 Westbury-ZDR is delivered as a hard block of 1,866.24 x 1,262.52 um with its
 origin at the lower left corner. Its signals are routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps across the whole outline, and TopMetal2 is
@@ -15,7 +15,7 @@ and east edges and on Metal4 on the north and south edges. ``make views``
 writes the hand-off files listed in section 9 from the final database into
 ``build/westbury_zdr/views/``, and ``make readback`` reads them back at the
 chip level (section 10). Figures that depend on the layout are those of run
-R10, the release run of version 1.0 (commit 0c8d4dd), and are marked so.
+R11, the release run of version 1.1 (commit 1727d2a), and are marked so.
 
 1. Clocks
 =========
@@ -43,15 +43,15 @@ is not covered by the block's timing.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins. The chip's registers on the block's ports must
 therefore be clocked near that arrival, which the chip's clock tree must
-balance to. The mean arrivals of run R10, measured from an ideal edge at the
+balance to. The mean arrivals of run R11, measured from an ideal edge at the
 block's clock pin, are given below.
 
 +----------+---------------------+---------------------+
 | Clock    | Slow corner         | Fast corner         |
 +==========+=====================+=====================+
-| ``clk``  | 2.205 ns            | 0.977 ns            |
+| ``clk``  | 2.318 ns            | 1.050 ns            |
 +----------+---------------------+---------------------+
-| ``aclk`` | 2.179 ns            | 0.945 ns            |
+| ``aclk`` | 2.336 ns            | 1.028 ns            |
 +----------+---------------------+---------------------+
 
 2. Outline and pins
@@ -246,15 +246,15 @@ inside the block.
 The limit of 3% static drop on each rail covers the chip and the block
 together, because their drops add. The block's own drop, measured from its
 TopMetal1 straps at the typical corner with the activity of the sustained
-workload, is given below for run R10. The chip's grid may therefore drop no
+workload, is given below for run R11. The chip's grid may therefore drop no
 more than the remainder up to the straps.
 
 +----------+--------------------+--------------------+------------------------+
-| Rail     | Block drop, R10    | Limit, both levels | Left to the chip       |
+| Rail     | Block drop, R11    | Limit, both levels | Left to the chip       |
 +==========+====================+====================+========================+
-| ``VDD``  | 1.9 mV (0.16%)     | 36 mV (3%)         | 34.1 mV (2.84%)        |
+| ``VDD``  | 2.4 mV (0.20%)     | 36 mV (3%)         | 33.6 mV (2.80%)        |
 +----------+--------------------+--------------------+------------------------+
-| ``VSS``  | 2.0 mV (0.17%)     | 36 mV (3%)         | 34.0 mV (2.83%)        |
+| ``VSS``  | 2.2 mV (0.18%)     | 36 mV (3%)         | 33.8 mV (2.82%)        |
 +----------+--------------------+--------------------+------------------------+
 
 The block's GDS contains no metal fill, and the block's DRC run leaves the
@@ -265,12 +265,12 @@ to the chip, which must fill around the block's shapes.
 =======
 
 The block has full scan in eight chains, each within one clock domain
-(Westbury-ZDR Specification, section 6). The chain lengths of run R10 are
+(Westbury-ZDR Specification, section 6). The chain lengths of run R11 are
 given below. The order of each chain is listed in
 ``westbury_zdr_scan_chains.tsv``.
 
 +------------+----------+---------------------------------+-----------------+
-| Chain      | Clock    | Ports                           | Flops, R10      |
+| Chain      | Clock    | Ports                           | Flops, R11      |
 +============+==========+=================================+=================+
 | 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
@@ -325,7 +325,7 @@ more than 5 um from its site.
        SLICE_SITES=slice/slice_sites.tsv openroad -exit slice/slice_report.tcl
 
 Both scripts find the registers by their instance names in the block's
-database. In run R10 the report, run from the views folder on the final
+database. In run R11 the report, run from the views folder on the final
 database, found all 2,088 registers (1,704 in the lanes and the 384 bank
 output registers) on their sites (largest displacement 0.000 um).
 
@@ -412,28 +412,28 @@ constrains it as a chip would. The steps are listed below.
 The comparison and the abstract check each have a self-test
 (``make readback-selftest``, ``make lef-gds-check-selftest``), which must see
 them fail on a view with one clock-to-output arc removed and on an abstract
-with one pin moved. The results of run R10 at the three corners are given
+with one pin moved. The results of run R11 at the three corners are given
 below.
 Slacks are the worst over the 139 timed port registers, and differences are
 Liberty less flat.
 
 +---------------------------------------+----------------+----------------+----------------+
-| Figure, run R10                       | Slow corner    | Typical corner | Fast corner    |
+| Figure, run R11                       | Slow corner    | Typical corner | Fast corner    |
 +=======================================+================+================+================+
-| Worst port setup slack, Liberty       | 3.060 ns       | 4.332 ns       | 4.571 ns       |
+| Worst port setup slack, Liberty       | 2.846 ns       | 4.302 ns       | 4.555 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port setup slack, flat          | 3.024 ns       | 4.332 ns       | 4.570 ns       |
+| Worst port setup slack, flat          | 2.810 ns       | 4.301 ns       | 4.554 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, Liberty        | 0.210 ns       | 0.120 ns       | 0.046 ns       |
+| Worst port hold slack, Liberty        | 0.431 ns       | 0.246 ns       | 0.121 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, flat           | 0.232 ns       | 0.132 ns       | 0.052 ns       |
+| Worst port hold slack, flat           | 0.453 ns       | 0.259 ns       | 0.127 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest setup difference              | +0.037 ns      | +0.013 ns      | +0.007 ns      |
+| Largest setup difference              | +0.037 ns      | +0.014 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest hold difference               | +0.037 ns      | +0.013 ns      | +0.006 ns      |
+| Largest hold difference               | +0.037 ns      | +0.014 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Block setup and hold slack, hand-off  | +0.171 ns,     | +1.634 ns,     | +2.150 ns,     |
-| SDC alone (func)                      | +0.177 ns      | +0.129 ns      | +0.083 ns      |
+| Block setup and hold slack, hand-off  | +0.226 ns,     | +1.602 ns,     | +2.107 ns,     |
+| SDC alone (func)                      | +0.098 ns      | +0.094 ns      | +0.083 ns      |
 +---------------------------------------+----------------+----------------+----------------+
 
 The abstract check found the 181 signal pins and both supply pins in the GDS,

@@ -53,6 +53,8 @@ is placed standard-cell area without fill.
 | R10  | 8       | GDS, sign-off | +0.171   | 0       | +0.083  | 0        | 0       | 685,682   | 56.4% of 2.222 mm2   |
 |      |         | (release)     |          |         |         |          |         |           |                      |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R11  | 8       | GDS, sign-off | +0.226   | 0       | +0.083  | 0        | 0       | 684,882   | 56.4% of 2.222 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -60,7 +62,10 @@ outside the project folder, so the locked limits were not compared. R9 and
 R10 ran ``make signoff`` from a fresh clone with an empty ``build/``: R9 at
 commit 7c48aea (SIGNOFF FAIL, only because ``signoff/pending`` still held a
 row for ``electrical``, which passed) and R10 at commit 0c8d4dd (SIGNOFF
-PASS, the release run of version 1.0).
+PASS, the release run of version 1.0). R11 ran ``make signoff`` from a fresh
+clone of commit 1727d2a with an empty ``build/`` at 12 threads, with the clock
+balance on the routed database added (SIGNOFF PASS; the project's clock
+report misses at the fast corner by 0.001 ns).
 
 2. Records
 ==========
@@ -70,6 +75,7 @@ The record of each run that decided something is in its own file:
 * ``p1_p2_placement.rst``: first placement, synthesis mapping, lane count.
 * ``r1_r6_first_pass.rst``: scan stitching, global-route overflow, antennas, the first sign-off runs and the timing ECO (R1 to R6).
 * ``r7_r10_closure.rst``: capacitance, the RTL change, setup margin, clock skew and antennas on the fixed outline, to the release run (R7 to R10).
+* ``r11_clock_balance.rst``: the clock balance on the routed database, its trials on R10's routed database, and run R11.
 
 The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_signoff.txt``, those of R10's ``signoff run --release`` in
@@ -77,5 +83,7 @@ The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_excerpts.txt`` (sign-off's worst paths, loads, slews and drop, written by
 ``scripts/report_excerpts.py``),
 ``r10_electrical.txt`` (``make electrical-report``) and
-``r10_clock_report.txt`` (``make clock-report``). ``signoff.csv`` holds the
-figures that R10 recorded.
+``r10_clock_report.txt`` (``make clock-report``). Those of R11 are in
+``r11_signoff.txt``, ``r11_excerpts.txt``, ``r11_electrical.txt`` and
+``r11_clock_report.txt``. ``signoff.csv`` holds the figures that R11
+recorded.

@@ -8,44 +8,45 @@ and closes a four-depth PI servo that sends a 16-bit focus code to the actuator
 DAC interface. Configuration and status use AXI4-Lite. The block is hardened
 flat on IHP SG13G2 at 137.5 MHz with `LANES` = 8 correlation lanes.
 
-![Routed layout, run R10](runs/westbury_zdr_routed.png)
+![Routed layout, run R11](runs/westbury_zdr_routed.png)
 
-**Version 1.0, commit 0c8d4dd: signed off.** `make signoff` from a fresh
-clone of that commit ended SIGNOFF PASS (29 checks passed), and the
-release bars of `signoff run --release` passed too (30 checks). Every project check
-passes except the clock report: the routed trees miss the 0.15 ns skew
-limit of Specification 11.1 (`clk` 0.381 ns at the slow corner), which
+**Version 1.1, commit 1727d2a: signed off.** `make signoff` from a fresh
+clone of that commit ended SIGNOFF PASS (29 checks passed). Version 1.1 adds
+the clock balance on the routed database (Specification 11.1), which took
+`clk` skew at the slow corner from 0.381 ns (version 1.0, commit 0c8d4dd)
+to 0.134 ns. Every project check passes except the clock report, by
+0.001 ns: `clk` skew at the fast corner is 0.151 ns against 0.15 ns, which
 `signoff/pending` lists with its cause. Later commits change only the
-documents, the run records and the wording of `signoff/pending`.
+documents, the run records and `signoff/pending`.
 
 ## Targets and results
 
-The figures come from run R10 (`runs/r7_r10_closure.rst`), made by `make
-signoff` from a fresh clone of commit 0c8d4dd with an empty `build/` at 8
+The figures come from run R11 (`runs/r11_clock_balance.rst`), made by `make
+signoff` from a fresh clone of commit 1727d2a with an empty `build/` at 12
 threads: the full `signoff run` with `--record` and the project's own checks
 after it. The run's figures are in `runs/signoff.csv`, its verdict lines in
-`runs/r10_signoff.txt` (and those of the release bars in
-`runs/r10_release.txt`), and short report excerpts in `runs/r10_excerpts.txt`,
-`runs/r10_electrical.txt` and `runs/r10_clock_report.txt`.
+`runs/r11_signoff.txt`, and short report excerpts in `runs/r11_excerpts.txt`,
+`runs/r11_electrical.txt` and `runs/r11_clock_report.txt`. The release bars
+(`signoff run --release`) were last run on R10 (`runs/r10_release.txt`).
 
-| Target | Limit | Measured, R10 | Source |
+| Target | Limit | Measured, R11 | Source |
 |---|---|---|---|
-| Core clock | 7.2727 ns, slow corner with OCV | setup +0.171 ns, TNS 0 (`func`); typical +1.636, fast +2.148; `shift` +35.109 slow | sign-off `slack` |
-| Hold, both modes | no negative slack; at least +0.05 ns fast (project) | +0.083 ns fast, +0.129 typical, +0.177 slow (`func`); +0.083, +0.155, +0.249 (`shift`) | sign-off `slack` |
+| Core clock | 7.2727 ns, slow corner with OCV | setup +0.226 ns, TNS 0 (`func`); typical +1.603, fast +2.106; `shift` +35.087 slow | sign-off `slack` |
+| Hold, both modes | no negative slack; at least +0.05 ns fast (project) | +0.083 ns fast, +0.094 typical, +0.098 slow (`func`); +0.084, +0.146, +0.210 (`shift`) | sign-off `slack` |
 | AXI4-Lite clock | 14.5454 ns | met (within the figures above) | sign-off `slack` |
 | Throughput | one plane per 256 cycles | 256 cycles | bench `+test=workload` |
 | Latency | at most 30 cycles | 25 cycles | bench `+test=workload` |
-| Logic cells | about 32,000 planned | 32,311 (buffers and ties aside) | sign-off `size` |
+| Logic cells | about 32,000 planned | 32,311 (buffers and ties aside; synthesis unchanged since R10) | sign-off `size` |
 | Die area | at most 2,356,920 um2 (locked goal) | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
-| Utilization | 56% in a 1.5:1 rectangle | 56.4% (685,682 um2 of cells, 566,799 um2 of SRAM), core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
+| Utilization | 56% in a 1.5:1 rectangle | 56.4% (684,882 um2 of cells, 566,799 um2 of SRAM), core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
 | Slice displacement | at most 5 um | 0.000 um, 2,088 registers (1,704 lane, 384 bank output) | `make slice-report` |
-| Static IR drop | 3% per rail | 0.17% (2.0 mV) | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.20% `VDD` (2.37 mV), 0.18% `VSS` | sign-off `ir` |
 | DRC and LVS | clean | clean (density not checked by the deck run) | sign-off `drc`, `lvs` |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 249.6 of 300 fF, worst slew 0.586 of 0.595 ns (bank 0 `A_MEN`), worst SRAM data output 8.0 of 64 fF (typical) | sign-off `electrical`, `make electrical-report` |
-| Antennas, stricter deck | ratio at most 220 | none over 220; one at 202.8 (`scan_in[0]` net), none into an SRAM input | `make antenna-strict` |
-| Clock skew and insertion | Specification 11.1 | **missed**: `clk` skew 0.381 ns slow and 0.236 fast, `aclk` 0.226 slow, against 0.15 ns (pending); insertion 2.166 and 0.995 ns, `aclk` less `clk` -0.017 ns, within their limits | `make clock-report` |
-| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.037 ns slow, +0.013 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | `make readback` |
-| Power | not limited | 66.8 mW at the workload, typical corner | sign-off `power` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 258.3 of 300 fF, worst slew 0.375 of 0.595 ns (bank 5 `A_MEN`), worst SRAM data output 8.2 of 64 fF (slow) | sign-off `electrical`, `make electrical-report` |
+| Antennas, stricter deck | ratio at most 220 | none over 220; one at 202.8 (Metal5), none into an SRAM input | `make antenna-strict` |
+| Clock skew and insertion | Specification 11.1 | **missed at fast by 0.001 ns**: `clk` skew 0.134 ns slow and 0.151 fast against 0.15 ns (pending); `aclk` 0.058 and 0.025; insertion 2.318 and 1.050 ns, `aclk` less `clk` +0.018 ns, within their limits | `make clock-report` |
+| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.037 ns slow, +0.014 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | `make readback` |
+| Power | not limited | 67.1 mW at the workload, typical corner | sign-off `power` |
 
 ## Layout of the repository
 
@@ -72,7 +73,8 @@ database.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 scan, floorplan and grid, placement, scan stitching, clock trees, global and
-detailed routing, the timing ECO, final netlist, SPEF and stream-out), runs
+detailed routing, three rounds of the clock balance on the routed database,
+the timing ECO, final netlist, SPEF and stream-out), runs
 the full `signoff run` with `--record` into `runs/signoff.csv`, and then the
 project's own checks and the hand-off views:
 
@@ -89,8 +91,9 @@ project's own checks and the hand-off views:
 | `make electrical-report` | worst extracted loads, slews and setup paths per corner (a report, no limit) |
 
 Each check has a `-selftest` target that must see it fail on a broken
-input. The whole rebuild takes about 80 minutes at `THREADS=8`, and the
-sign-off run and own checks about 45 more. `make views` writes the hand-off
+input. The whole rebuild took 78 minutes at `THREADS=12` in run R11 (the
+three clock balance rounds about 35 of them), and the sign-off run and own
+checks about 60 more. `make views` writes the hand-off
 views under `build/westbury_zdr/views/`: GDS, LEF, Liberty at the slow,
 typical and fast corner (each with a `_min` library for hold), the final
 netlist and a copy with supply pins, SPEF at each corner, a self-contained
