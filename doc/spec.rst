@@ -783,7 +783,14 @@ placement parasitics at the slow corner without derates. No sink changes
 its gate, and the step stops with an error if one would. The SRAM clock pins
 are taken off the clock net while the trees are built and then each gets a
 leaf buffer of its own on the ungated ``clk`` tree, so that no clock gate can
-stop a bank and the macro pin's load slows no register leaf. After the
+stop a bank and the macro pin's load slows no register leaf. The leaf hangs
+on the nearest net that arrives early enough, and nearness, here and where
+the balance moves a pin to another net, is counted along the way that a wire
+can take: round a macro whose outline with its halo lies across every
+L-shaped route between the net's driver and the pin. In run R11 bank 5's
+leaf hung on a net 457 um away on the far side of bank 6, which the router
+took 1,000 um round it; that wire's 0.08 ns, nearly the same at both
+corners, made bank 5 the latest sink at the fast corner. After the
 balance, ``aclk`` is delayed at its root toward the mean arrival of ``clk``,
 each clock is balanced again on the legal placement and aimed at the target
 of ``clk``, with the placement legalized after every round, and the SDC is

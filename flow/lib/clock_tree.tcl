@@ -312,8 +312,46 @@ proc tap_table {clock} {
     }
 }
 
+# Macro outlines with their halos, in database units
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box  [$inst getBBox]
+        set halo [$inst getHalo]
+        set grow {0 0 0 0}
+        if {$halo ne "NULL"} {
+            set grow [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+        }
+        lappend ::macro_boxes [list [expr {[$box xMin] - [lindex $grow 0]}] [expr {[$box yMin] - [lindex $grow 1]}] \
+            [expr {[$box xMax] + [lindex $grow 2]}] [expr {[$box yMax] + [lindex $grow 3]}]]
+    }
+}
+
+# Length of a wire between two points, in um: the Manhattan distance, and
+# the way round a macro that lies across every L-shaped route between them.
+# On run R11's routed tree, bank 5's clock leaf hung on a net 457 um away
+# that the router took 1,000 um round bank 6, and its wire delay (0.08 ns at
+# both corners) made it the latest sink at the fast corner.
+proc wire_distance {x1 y1 x2 y2} {
+    set extra 0
+    set low_x  [expr {min($x1, $x2)}]
+    set high_x [expr {max($x1, $x2)}]
+    set low_y  [expr {min($y1, $y2)}]
+    set high_y [expr {max($y1, $y2)}]
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$low_y < $by0 && $high_y > $by1 && $low_x >= $bx0 && $high_x <= $bx1} {
+            set extra [expr {max($extra, 2 * min($low_x - $bx0, $bx1 - $high_x))}]
+        }
+        if {$low_x < $bx0 && $high_x > $bx1 && $low_y >= $by0 && $high_y <= $by1} {
+            set extra [expr {max($extra, 2 * min($low_y - $by0, $by1 - $high_y))}]
+        }
+    }
+    expr {($high_x - $low_x + $high_y - $low_y + $extra) / double($::dbu)}
+}
+
 # The nearest net of a branch with a free load that arrives no later than
-# needed and within range of it. Without strict, the latest net before the
+# needed and within range of it, nearness counted along the wire's way. Without strict, the latest net before the
 # range serves when none is in it, and distance does not count.
 proc find_tap {branch needed x y range strict {inner_only 0}} {
     set best      NULL
@@ -324,7 +362,7 @@ proc find_tap {branch needed x y range strict {inner_only 0}} {
                 || ($inner_only && !$inner)} {
             continue
         }
-        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
+        set distance [wire_distance $net_x $net_y $x $y]
         if {$needed - $time <= $range} {
             set cost $distance
         } elseif {$strict} {
