@@ -145,8 +145,9 @@ Later work that changes the architecture gets the same review.
 
 Each finding was covered as below in run R10, the release run of version
 1.0 made by ``make signoff`` from a fresh clone (Run record, runs R7 to
-R10). Run R11, the release run of version 1.1, ran the same checks with the
-same verdicts (Run record, run R11), except where its row says otherwise.
+R10). Run R11, the release run of version 1.1, and run R12, which signed
+off version 1.2, ran the same checks with the same verdicts (Run record,
+runs R11 and R12), except where a row says otherwise.
 
 +--------+--------------------------------------------------------------------+
 | No.    | What ran, and its result                                           |
@@ -224,9 +225,11 @@ The runs also found the faults below, fixed as shown.
 |        | differ (R6).                         |           |                                |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | RF-7   | Registers behind clock gates arrived | medium    | The tree step balances every   | ``make clock-report``    |
-|        | up to 0.43 ns after the ungated ones | (open)    | gate branch, and three rounds  | of R11: slow passes      |
-|        | (R6).                                |           | on the routed database balance | (0.134 ns), fast misses  |
-|        |                                      |           | every part again on extracted  | by 0.001 ns, listed in   |
-|        |                                      |           | arrivals (Specification,       | ``signoff/pending``      |
+|        | up to 0.43 ns after the ungated ones |           | gate branch, hangs each SRAM   | of R12: passes at both   |
+|        | (R6).                                |           | leaf on a tap counted round    | corners (``clk`` 0.142 ns|
+|        |                                      |           | the macros, and three rounds   | slow, 0.103 ns fast; R11 |
+|        |                                      |           | on the routed database balance | missed fast by 0.001 ns) |
+|        |                                      |           | every part again on extracted  |                          |
+|        |                                      |           | arrivals (Specification,       |                          |
 |        |                                      |           | section 11.1).                 |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+

@@ -6,7 +6,7 @@
 Westbury-ZDR Integration Notes
 ==============================
 
-This is version 1.1 of the block, built and signed off from commit 1727d2a.
+This is version 1.2 of the block, built and signed off from commit 9283599.
 Westbury-ZDR is delivered as a hard block of 1,866.24 x 1,262.52 um with its
 origin at the lower left corner. Its signals are routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps across the whole outline, and TopMetal2 is
@@ -15,7 +15,7 @@ and east edges and on Metal4 on the north and south edges. ``make views``
 writes the hand-off files listed in section 9 from the final database into
 ``build/westbury_zdr/views/``, and ``make readback`` reads them back at the
 chip level (section 10). Figures that depend on the layout are those of run
-R11, the release run of version 1.1 (commit 1727d2a), and are marked so.
+R12, which signed off version 1.2 (commit 9283599), and are marked so.
 
 1. Clocks
 =========
@@ -43,15 +43,15 @@ is not covered by the block's timing.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins. The chip's registers on the block's ports must
 therefore be clocked near that arrival, which the chip's clock tree must
-balance to. The mean arrivals of run R11, measured from an ideal edge at the
+balance to. The mean arrivals of run R12, measured from an ideal edge at the
 block's clock pin, are given below.
 
 +----------+---------------------+---------------------+
 | Clock    | Slow corner         | Fast corner         |
 +==========+=====================+=====================+
-| ``clk``  | 2.318 ns            | 1.050 ns            |
+| ``clk``  | 2.349 ns            | 1.060 ns            |
 +----------+---------------------+---------------------+
-| ``aclk`` | 2.336 ns            | 1.028 ns            |
+| ``aclk`` | 2.376 ns            | 1.047 ns            |
 +----------+---------------------+---------------------+
 
 2. Outline and pins
@@ -246,15 +246,15 @@ inside the block.
 The limit of 3% static drop on each rail covers the chip and the block
 together, because their drops add. The block's own drop, measured from its
 TopMetal1 straps at the typical corner with the activity of the sustained
-workload, is given below for run R11. The chip's grid may therefore drop no
+workload, is given below for run R12. The chip's grid may therefore drop no
 more than the remainder up to the straps.
 
 +----------+--------------------+--------------------+------------------------+
-| Rail     | Block drop, R11    | Limit, both levels | Left to the chip       |
+| Rail     | Block drop, R12    | Limit, both levels | Left to the chip       |
 +==========+====================+====================+========================+
-| ``VDD``  | 2.4 mV (0.20%)     | 36 mV (3%)         | 33.6 mV (2.80%)        |
+| ``VDD``  | 5.2 mV (0.43%)     | 36 mV (3%)         | 30.8 mV (2.57%)        |
 +----------+--------------------+--------------------+------------------------+
-| ``VSS``  | 2.2 mV (0.18%)     | 36 mV (3%)         | 33.8 mV (2.82%)        |
+| ``VSS``  | 2.1 mV (0.17%)     | 36 mV (3%)         | 33.9 mV (2.83%)        |
 +----------+--------------------+--------------------+------------------------+
 
 The block's GDS contains no metal fill, and the block's DRC run leaves the
@@ -265,12 +265,12 @@ to the chip, which must fill around the block's shapes.
 =======
 
 The block has full scan in eight chains, each within one clock domain
-(Westbury-ZDR Specification, section 6). The chain lengths of run R11 are
+(Westbury-ZDR Specification, section 6). The chain lengths of run R12 are
 given below. The order of each chain is listed in
 ``westbury_zdr_scan_chains.tsv``.
 
 +------------+----------+---------------------------------+-----------------+
-| Chain      | Clock    | Ports                           | Flops, R11      |
+| Chain      | Clock    | Ports                           | Flops, R12      |
 +============+==========+=================================+=================+
 | 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
@@ -325,7 +325,7 @@ more than 5 um from its site.
        SLICE_SITES=slice/slice_sites.tsv openroad -exit slice/slice_report.tcl
 
 Both scripts find the registers by their instance names in the block's
-database. In run R11 the report, run from the views folder on the final
+database. In run R12 the report, run from the views folder on the final
 database, found all 2,088 registers (1,704 in the lanes and the 384 bank
 output registers) on their sites (largest displacement 0.000 um).
 
@@ -412,28 +412,28 @@ constrains it as a chip would. The steps are listed below.
 The comparison and the abstract check each have a self-test
 (``make readback-selftest``, ``make lef-gds-check-selftest``), which must see
 them fail on a view with one clock-to-output arc removed and on an abstract
-with one pin moved. The results of run R11 at the three corners are given
+with one pin moved. The results of run R12 at the three corners are given
 below.
 Slacks are the worst over the 139 timed port registers, and differences are
 Liberty less flat.
 
 +---------------------------------------+----------------+----------------+----------------+
-| Figure, run R11                       | Slow corner    | Typical corner | Fast corner    |
+| Figure, run R12                       | Slow corner    | Typical corner | Fast corner    |
 +=======================================+================+================+================+
-| Worst port setup slack, Liberty       | 2.846 ns       | 4.302 ns       | 4.555 ns       |
+| Worst port setup slack, Liberty       | 2.835 ns       | 4.305 ns       | 4.557 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port setup slack, flat          | 2.810 ns       | 4.301 ns       | 4.554 ns       |
+| Worst port setup slack, flat          | 2.797 ns       | 4.304 ns       | 4.556 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, Liberty        | 0.431 ns       | 0.246 ns       | 0.121 ns       |
+| Worst port hold slack, Liberty        | 0.440 ns       | 0.254 ns       | 0.127 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, flat           | 0.453 ns       | 0.259 ns       | 0.127 ns       |
+| Worst port hold slack, flat           | 0.460 ns       | 0.265 ns       | 0.133 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest setup difference              | +0.037 ns      | +0.014 ns      | +0.007 ns      |
+| Largest setup difference              | +0.039 ns      | +0.013 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest hold difference               | +0.037 ns      | +0.014 ns      | +0.007 ns      |
+| Largest hold difference               | +0.038 ns      | +0.012 ns      | +0.006 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Block setup and hold slack, hand-off  | +0.226 ns,     | +1.602 ns,     | +2.107 ns,     |
-| SDC alone (func)                      | +0.098 ns      | +0.094 ns      | +0.083 ns      |
+| Block setup and hold slack, hand-off  | +0.417 ns,     | +1.592 ns,     | +2.108 ns,     |
+| SDC alone (func)                      | +0.107 ns      | +0.104 ns      | +0.080 ns      |
 +---------------------------------------+----------------+----------------+----------------+
 
 The abstract check found the 181 signal pins and both supply pins in the GDS,

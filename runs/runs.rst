@@ -55,6 +55,8 @@ is placed standard-cell area without fill.
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 | R11  | 8       | GDS, sign-off | +0.226   | 0       | +0.083  | 0        | 0       | 684,882   | 56.4% of 2.222 mm2   |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R12  | 8       | GDS, sign-off | +0.417   | 0       | +0.080  | 0        | 0       | 681,695   | 56.2% of 2.222 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -65,7 +67,11 @@ row for ``electrical``, which passed) and R10 at commit 0c8d4dd (SIGNOFF
 PASS, the release run of version 1.0). R11 ran ``make signoff`` from a fresh
 clone of commit 1727d2a with an empty ``build/`` at 12 threads, with the clock
 balance on the routed database added (SIGNOFF PASS; the project's clock
-report misses at the fast corner by 0.001 ns).
+report misses at the fast corner by 0.001 ns). R12 ran ``make signoff`` at
+12 threads in a checkout equal to commit 9283599, which counts an SRAM clock
+leaf's distance to its tap round the macros, with synthesis to placement
+taken from R11's build (their inputs are unchanged) and every later stage
+run again (SIGNOFF PASS, and every project check passes).
 
 2. Records
 ==========
@@ -76,6 +82,7 @@ The record of each run that decided something is in its own file:
 * ``r1_r6_first_pass.rst``: scan stitching, global-route overflow, antennas, the first sign-off runs and the timing ECO (R1 to R6).
 * ``r7_r10_closure.rst``: capacitance, the RTL change, setup margin, clock skew and antennas on the fixed outline, to the release run (R7 to R10).
 * ``r11_clock_balance.rst``: the clock balance on the routed database, its trials on R10's routed database, and run R11.
+* ``r12_macro_taps.rst``: the late SRAM clock leaf at the fast corner, the taps counted round the macros, and run R12.
 
 The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_signoff.txt``, those of R10's ``signoff run --release`` in
@@ -85,5 +92,6 @@ The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_electrical.txt`` (``make electrical-report``) and
 ``r10_clock_report.txt`` (``make clock-report``). Those of R11 are in
 ``r11_signoff.txt``, ``r11_excerpts.txt``, ``r11_electrical.txt`` and
-``r11_clock_report.txt``. ``signoff.csv`` holds the figures that R11
-recorded.
+``r11_clock_report.txt``, and those of R12 in ``r12_signoff.txt``,
+``r12_excerpts.txt``, ``r12_electrical.txt`` and ``r12_clock_report.txt``.
+``signoff.csv`` holds the figures that R12 recorded.

@@ -8,45 +8,48 @@ and closes a four-depth PI servo that sends a 16-bit focus code to the actuator
 DAC interface. Configuration and status use AXI4-Lite. The block is hardened
 flat on IHP SG13G2 at 137.5 MHz with `LANES` = 8 correlation lanes.
 
-![Routed layout, run R11](runs/westbury_zdr_routed.png)
+![Routed layout, run R12](runs/westbury_zdr_routed.png)
 
-**Version 1.1, commit 1727d2a: signed off.** `make signoff` from a fresh
-clone of that commit ended SIGNOFF PASS (29 checks passed). Version 1.1 adds
-the clock balance on the routed database (Specification 11.1), which took
-`clk` skew at the slow corner from 0.381 ns (version 1.0, commit 0c8d4dd)
-to 0.134 ns. Every project check passes except the clock report, by
-0.001 ns: `clk` skew at the fast corner is 0.151 ns against 0.15 ns, which
-`signoff/pending` lists with its cause. Later commits change only the
-documents, the run records and `signoff/pending`.
+**Version 1.2, commit 9283599: signed off.** Run R12, `make signoff` in a
+checkout equal to that commit, ended SIGNOFF PASS (29 checks passed) with
+every project check passing and nothing left in `signoff/pending`. Version
+1.2 hangs each SRAM clock leaf on a tap chosen by the length of the way
+round the macros (Specification 11.1); in version 1.1 (commit 1727d2a, run
+R11) bank 5's leaf hung on a net across bank 6, and `clk` skew at the fast
+corner missed its 0.15 ns by 0.001 ns. R12 took synthesis to placement from
+R11's build, whose inputs are unchanged, and ran every stage from the clock
+trees on. A release run from a fresh clone of 9283599 had not ended when
+this was written (`runs/runs.rst`). Later commits change only the documents
+and run records.
 
 ## Targets and results
 
-The figures come from run R11 (`runs/r11_clock_balance.rst`), made by `make
-signoff` from a fresh clone of commit 1727d2a with an empty `build/` at 12
-threads: the full `signoff run` with `--record` and the project's own checks
-after it. The run's figures are in `runs/signoff.csv`, its verdict lines in
-`runs/r11_signoff.txt`, and short report excerpts in `runs/r11_excerpts.txt`,
-`runs/r11_electrical.txt` and `runs/r11_clock_report.txt`. The release bars
-(`signoff run --release`) were last run on R10 (`runs/r10_release.txt`).
+The figures come from run R12 (`runs/r12_macro_taps.rst`), made by `make
+signoff` at 12 threads: the full `signoff run` with `--record` and the
+project's own checks after it. The run's figures are in `runs/signoff.csv`,
+its verdict lines in `runs/r12_signoff.txt`, and short report excerpts in
+`runs/r12_excerpts.txt`, `runs/r12_electrical.txt` and
+`runs/r12_clock_report.txt`. The release bars (`signoff run --release`)
+were last run on R10 (`runs/r10_release.txt`).
 
-| Target | Limit | Measured, R11 | Source |
+| Target | Limit | Measured, R12 | Source |
 |---|---|---|---|
-| Core clock | 7.2727 ns, slow corner with OCV | setup +0.226 ns, TNS 0 (`func`); typical +1.603, fast +2.106; `shift` +35.087 slow | sign-off `slack` |
-| Hold, both modes | no negative slack; at least +0.05 ns fast (project) | +0.083 ns fast, +0.094 typical, +0.098 slow (`func`); +0.084, +0.146, +0.210 (`shift`) | sign-off `slack` |
+| Core clock | 7.2727 ns, slow corner with OCV | setup +0.417 ns, TNS 0 (`func`); typical +1.601, fast +2.109; `shift` +35.104 slow | sign-off `slack` |
+| Hold, both modes | no negative slack; at least +0.05 ns fast (project) | +0.080 ns fast, +0.104 typical, +0.107 slow (`func`); +0.080, +0.141, +0.216 (`shift`) | sign-off `slack` |
 | AXI4-Lite clock | 14.5454 ns | met (within the figures above) | sign-off `slack` |
 | Throughput | one plane per 256 cycles | 256 cycles | bench `+test=workload` |
 | Latency | at most 30 cycles | 25 cycles | bench `+test=workload` |
 | Logic cells | about 32,000 planned | 32,311 (buffers and ties aside; synthesis unchanged since R10) | sign-off `size` |
 | Die area | at most 2,356,920 um2 (locked goal) | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
-| Utilization | 56% in a 1.5:1 rectangle | 56.4% (684,882 um2 of cells, 566,799 um2 of SRAM), core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
+| Utilization | 56% in a 1.5:1 rectangle | 56.2% (681,695 um2 of cells, 566,799 um2 of SRAM), core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
 | Slice displacement | at most 5 um | 0.000 um, 2,088 registers (1,704 lane, 384 bank output) | `make slice-report` |
-| Static IR drop | 3% per rail | 0.20% `VDD` (2.37 mV), 0.18% `VSS` | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.43% `VDD` (5.16 mV), 0.17% `VSS` | sign-off `ir` |
 | DRC and LVS | clean | clean (density not checked by the deck run) | sign-off `drc`, `lvs` |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 258.3 of 300 fF, worst slew 0.375 of 0.595 ns (bank 5 `A_MEN`), worst SRAM data output 8.2 of 64 fF (slow) | sign-off `electrical`, `make electrical-report` |
-| Antennas, stricter deck | ratio at most 220 | none over 220; one at 202.8 (Metal5), none into an SRAM input | `make antenna-strict` |
-| Clock skew and insertion | Specification 11.1 | **missed at fast by 0.001 ns**: `clk` skew 0.134 ns slow and 0.151 fast against 0.15 ns (pending); `aclk` 0.058 and 0.025; insertion 2.318 and 1.050 ns, `aclk` less `clk` +0.018 ns, within their limits | `make clock-report` |
-| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.037 ns slow, +0.014 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | `make readback` |
-| Power | not limited | 67.1 mW at the workload, typical corner | sign-off `power` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 252.5 of 300 fF, worst slew 0.479 of 0.595 ns (bank 0 `A_MEN`), worst SRAM data output 8.8 of 64 fF (slow) | sign-off `electrical`, `make electrical-report` |
+| Antennas, stricter deck | ratio at most 220 | none over 220; two over 200 (202.8 on `scan_in[0]`, 200.2), none into an SRAM input | `make antenna-strict` |
+| Clock skew and insertion | Specification 11.1 | met: `clk` skew 0.142 ns slow and 0.103 fast against 0.15 ns; `aclk` 0.066 and 0.038; insertion 2.349 and 1.060 ns, `aclk` less `clk` +0.027 ns slow, -0.013 fast | `make clock-report` |
+| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.039 ns slow, +0.013 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | `make readback` |
+| Power | not limited | 66.6 mW at the workload, typical corner | sign-off `power` |
 
 ## Layout of the repository
 
