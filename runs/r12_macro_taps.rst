@@ -141,7 +141,8 @@ chains, reset four-state simulation, slice report (2,088 registers,
 chains, strict antenna, views, chip-level read-back (largest differences
 +0.039, +0.013 and +0.007 ns slow, typical and fast, tolerance 0.100 ns)
 and every self-test pass.
-``signoff run --release`` was not run on R12.
+``signoff run --release`` on R12's database, after the run, with R12's
+``signoff.csv``: SIGNOFF PASS, 30 checks passed (``runs/r12_release.txt``).
 
 4. Release run
 ==============

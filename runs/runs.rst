@@ -93,5 +93,6 @@ The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_clock_report.txt`` (``make clock-report``). Those of R11 are in
 ``r11_signoff.txt``, ``r11_excerpts.txt``, ``r11_electrical.txt`` and
 ``r11_clock_report.txt``, and those of R12 in ``r12_signoff.txt``,
-``r12_excerpts.txt``, ``r12_electrical.txt`` and ``r12_clock_report.txt``.
+``r12_excerpts.txt``, ``r12_electrical.txt`` and ``r12_clock_report.txt``,
+and R12's ``signoff run --release`` in ``r12_release.txt``.
 ``signoff.csv`` holds the figures that R12 recorded.

@@ -29,8 +29,9 @@ signoff` at 12 threads: the full `signoff run` with `--record` and the
 project's own checks after it. The run's figures are in `runs/signoff.csv`,
 its verdict lines in `runs/r12_signoff.txt`, and short report excerpts in
 `runs/r12_excerpts.txt`, `runs/r12_electrical.txt` and
-`runs/r12_clock_report.txt`. The release bars (`signoff run --release`)
-were last run on R10 (`runs/r10_release.txt`).
+`runs/r12_clock_report.txt`. The release bars (`signoff run --release`,
+which also compares the figures against `runs/signoff.csv`) pass on R12's
+database (`runs/r12_release.txt`, 30 checks passed).
 
 | Target | Limit | Measured, R12 | Source |
 |---|---|---|---|
