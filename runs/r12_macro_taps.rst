@@ -147,7 +147,10 @@ and every self-test pass.
 4. Release run
 ==============
 
-R12 is not a run from a fresh clone. A release run,
-``make signoff`` from a fresh clone of commit 9283599 with an empty
-``build/`` at 12 threads, was started once R12's flow had ended; its result
-is not part of this record, and ``runs.rst`` lists it once it has ended.
+R12 is not a run from a fresh clone. Run R13, ``make signoff`` from a fresh
+clone of commit 9283599 with an empty ``build/`` at 12 threads, was started
+once R12's flow had ended. Its final DEF, netlist and SPEF equal R12's (the
+SPEF but for its date line; the GDS differs in its time stamps), its three
+balance rounds logged the same figures, and it ended SIGNOFF PASS with 29
+checks passed and the same figures in its ``--record``
+(``runs/r13_signoff.txt``). Every project check passed in R13 as in R12.

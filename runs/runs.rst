@@ -57,6 +57,9 @@ is placed standard-cell area without fill.
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 | R12  | 8       | GDS, sign-off | +0.417   | 0       | +0.080  | 0        | 0       | 681,695   | 56.2% of 2.222 mm2   |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R13  | 8       | GDS, sign-off | +0.417   | 0       | +0.080  | 0        | 0       | 681,695   | 56.2% of 2.222 mm2   |
+|      |         | (release)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -71,7 +74,10 @@ report misses at the fast corner by 0.001 ns). R12 ran ``make signoff`` at
 12 threads in a checkout equal to commit 9283599, which counts an SRAM clock
 leaf's distance to its tap round the macros, with synthesis to placement
 taken from R11's build (their inputs are unchanged) and every later stage
-run again (SIGNOFF PASS, and every project check passes).
+run again (SIGNOFF PASS, and every project check passes). R13 ran ``make
+signoff`` from a fresh clone of commit 9283599 with an empty ``build/`` at
+12 threads, the release run of version 1.2: the same final database as R12,
+SIGNOFF PASS and every project check passing.
 
 2. Records
 ==========
@@ -94,5 +100,6 @@ The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r11_signoff.txt``, ``r11_excerpts.txt``, ``r11_electrical.txt`` and
 ``r11_clock_report.txt``, and those of R12 in ``r12_signoff.txt``,
 ``r12_excerpts.txt``, ``r12_electrical.txt`` and ``r12_clock_report.txt``,
-and R12's ``signoff run --release`` in ``r12_release.txt``.
+and R12's ``signoff run --release`` in ``r12_release.txt``; R13's verdict
+lines are in ``r13_signoff.txt``.
 ``signoff.csv`` holds the figures that R12 recorded.

@@ -18,8 +18,10 @@ round the macros (Specification 11.1); in version 1.1 (commit 1727d2a, run
 R11) bank 5's leaf hung on a net across bank 6, and `clk` skew at the fast
 corner missed its 0.15 ns by 0.001 ns. R12 took synthesis to placement from
 R11's build, whose inputs are unchanged, and ran every stage from the clock
-trees on. A release run from a fresh clone of 9283599 had not ended when
-this was written (`runs/runs.rst`). Later commits change only the documents
+trees on. Run R13, `make signoff` from a fresh clone of 9283599 with an
+empty `build/` at 12 threads, gave the same final database (DEF, netlist and
+SPEF equal to R12's), SIGNOFF PASS with 29 checks and every project check
+passing (`runs/r13_signoff.txt`). Later commits change only the documents
 and run records.
 
 ## Targets and results
