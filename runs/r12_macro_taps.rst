@@ -144,6 +144,11 @@ and every self-test pass.
 ``signoff run --release`` on R12's database, after the run, with R12's
 ``signoff.csv``: SIGNOFF PASS, 30 checks passed (``runs/r12_release.txt``).
 
+Left as they are, and not investigated further in this run: bank 4's leaf
+still hangs on a tap across bank 4 itself (a shorter way round than bank 5's
+was), the routed balance's target still rises each round, and the ``VDD``
+drop rose from 0.20% to 0.43% without its cause being looked for.
+
 4. Release run
 ==============
 
