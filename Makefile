@@ -23,7 +23,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth floorplan global-place place cts global-route route clock-eco eco final gds views picture signoff \
         scan-sim scan-sim-selftest reset-xsim reset-xsim-selftest clock-report utilization-report \
-        clock-report-selftest utilization-report-selftest slice-report-selftest check-floorplan slice-report electrical-report \
+        clock-report-selftest utilization-report-selftest area-report slice-report-selftest check-floorplan slice-report electrical-report \
         check-floorplan-selftest ci-checks ci-flow ci clean-flow antenna-strict antenna-strict-selftest FORCE
 
 # A failed stage leaves no output behind
@@ -51,7 +51,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(COMMON_FILES) \
                     $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan_swap.tcl \
                     $(FLOW_DIR)/lib/grid.tcl $(FLOW_DIR)/$(DESIGN)/floorplan.tcl
 GLOBAL_INPUTS    := $(BUILD_DIR)/2_floorplan.odb $(COMMON_FILES) $(FUNC_SDC) \
-                    $(FLOW_DIR)/lib/global_place.tcl $(FLOW_DIR)/lib/scan_stitch.tcl scripts/slice_place.tcl
+                    $(FLOW_DIR)/lib/global_place.tcl $(FLOW_DIR)/lib/scan_stitch.tcl $(FLOW_DIR)/lib/tie_share.tcl \
+                    scripts/slice_place.tcl
 PLACE_INPUTS     := $(BUILD_DIR)/3_1_global.odb $(COMMON_FILES) $(FUNC_SDC) \
                     $(FLOW_DIR)/lib/detail_place.tcl
 CTS_INPUTS       := $(BUILD_DIR)/3_place.odb $(COMMON_FILES) $(FUNC_SDC) \
@@ -162,13 +163,13 @@ $(BUILD_DIR)/5_2_clock3.odb: $(STAMP_DIR)/clock3
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
 	EXTRACT_DB=$(BUILD_DIR)/5_2_clock3.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock3_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_2_clock3 ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 \
+	ECO_INPUT=5_2_clock3 ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 ECO_DOWNSIZE=1 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 $(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2
 	EXTRACT_DB=$(BUILD_DIR)/5_3_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_BUFFER_PORTS=0 \
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_BUFFER_PORTS=0 ECO_DOWNSIZE=0 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 # The final netlist, DEF and SPEF come with the final database
@@ -399,6 +400,13 @@ electrical-report: $(FINAL_DB)
 
 utilization-report: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) $(OPENROAD) -log $(BUILD_DIR)/utilization_report.log scripts/utilization_report.tcl
+
+# Standard-cell area by class and unit, on any database from placement on
+AREA_DB ?= $(FINAL_DB)
+
+area-report: $(AREA_DB)
+	AREA_DB=$(AREA_DB) AREA_REPORT=$(BUILD_DIR)/area_report.rpt \
+	    $(OPENROAD) -log $(BUILD_DIR)/area_report.log scripts/area_report.tcl
 
 # Each report must reject a known-bad copy of its database, for the reason
 # that the copy was broken for.

@@ -17,6 +17,7 @@ global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right
 
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl
+source $::env(FLOW_DIR)/lib/tie_share.tcl
 
 # Buffers added by repair take their supplies here
 global_connect

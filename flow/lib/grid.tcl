@@ -45,7 +45,25 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width \
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $strap_layer_high]
 
+# A rail's via stack whose pad crosses a bank's halo is dropped. Under banks 1
+# and 5 one rail lost every stack across both bank columns (run R12, 0.43%
+# drop on VDD), so the grid is built with the halos a micron smaller than the
+# keep-out.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set halo [expr {round(($macro_halo - 1.0) * $dbu)}]
+        $inst setHalo $halo $halo $halo $halo 0
+    }
+}
+
 pdngen
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set halo [expr {round($macro_halo * $dbu)}]
+        $inst setHalo $halo $halo $halo $halo 0
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Grid check

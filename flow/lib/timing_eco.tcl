@@ -107,6 +107,95 @@ foreach entry $resized {
 }
 puts "Drivers sized up on extracted wires: [llength $resized]"
 
+# ----------------------------------------------------------------------------
+# Downsizing where setup has slack
+# ----------------------------------------------------------------------------
+# Data-path cells only. The tree's sizes are the routed balance's steps, and a
+# smaller delay cell would give hold back. The timer keeps each net's
+# extracted wire through a change of size. A smaller cell stays only where its
+# extracted load is under eco_downsize_load of its own limit and every slew on
+# its net is within its limit, at each corner, because a smaller cell has a
+# lower capacitance limit.
+proc limit_table {check} {
+    set table [dict create]
+    foreach corner $::stage_corners {
+        foreach row [limit_checks $check $corner 1000000] {
+            lassign $row pin limit value
+            if {![dict exists $table $pin] || $value / max($limit, 1e-12) > [lindex [dict get $table $pin] 2]} {
+                dict set table $pin [list $limit $value [expr {$value / max($limit, 1e-12)}]]
+            }
+        }
+    }
+    return $table
+}
+
+proc downsize_allowed {inst caps slews} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $caps $pin] && [lindex [dict get $caps $pin] 2] > $::eco_downsize_load} {
+            return 0
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            if {[dict exists $slews $name] && [lindex [dict get $slews $name] 2] > 1.0} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc downsize_with_slack {} {
+    set block   [ord::get_db_block]
+    set masters [dict create]
+    set held    {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set free   [expr {![$master isBlock] && ![regexp $::eco_downsize_skip [$master getName]]}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set free 0
+            }
+        }
+        if {$free && ![$inst isDoNotTouch]} {
+            dict set masters [$inst getName] [$master getName]
+        } elseif {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_timing -recover_power 100 -setup_margin $::eco_setup_margin
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+
+    set caps     [limit_table max_capacitance]
+    set slews    [limit_table max_slew]
+    set kept     0
+    set reverted 0
+    set saved    0.0
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        set now  [$inst getMaster]
+        if {[$now getName] eq $master} {
+            continue
+        }
+        if {[downsize_allowed $inst $caps $slews]} {
+            set old [[ord::get_db] findMaster $master]
+            set saved [expr {$saved + ([$old getWidth] - [$now getWidth]) * [$now getHeight] / 1e6}]
+            incr kept
+        } else {
+            replace_cell [sta::find_instance $name] $master
+            incr reverted
+        }
+    }
+    puts [format "Downsized on extracted wires: %d cells, %.0f um2, %d put back by the load and slew guard" \
+        $kept $saved $reverted]
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -116,6 +205,9 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -start_incremental
 if {$::env(ECO_BUFFER_PORTS)} {
     buffer_ports -inputs -outputs
+}
+if {[info exists ::env(ECO_DOWNSIZE)] && $::env(ECO_DOWNSIZE)} {
+    downsize_with_slack
 }
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -6,9 +6,17 @@
 # extracted parasitics, and only the nets that the repair touches are routed
 # again. The ECO's own buffers and resized cells are timed by estimate until the
 # next round extracts them. Run R7's last round read +0.125 ns where sign-off
-# read -0.075 ns, so setup keeps 0.20 ns.
+# read -0.075 ns, so setup keeps 0.20 ns. Hold keeps the 0.05 ns target and a
+# little more. At 0.08 ns the repair met shortfalls of a few picoseconds with
+# whole delay cells (0.55 ns at the slow corner).
 set eco_setup_margin  0.20
-set eco_hold_margin   0.08
+set eco_hold_margin   0.065
+
+# The first round downsizes data-path cells whose paths keep the setup
+# margin. Clock-tree cells, gates, delay cells, ties and flops keep their
+# sizes, and a smaller cell must load its net to under 85% of its limit.
+set eco_downsize_skip {^sg13g2_(slgcp|lgcp|dlygate|tie|fill|antenna|sdf|df|dl)}
+set eco_downsize_load 0.85
 
 # Drivers are sized up on their extracted wires with a margin, since the
 # second round's routing moves a few wires again. The SRAM outputs' limit

@@ -39,17 +39,23 @@ set flop_dont_use_args   {-dont_use sg13g2_dfrbp_1 -dont_use sg13g2_dfrbpq_2 -do
 set tie_high_cell        {sg13g2_tiehi L_HI}
 set tie_low_cell         {sg13g2_tielo L_LO}
 
+# Tied pins share a tie after global placement
+set tie_max_fanout       8
+set tie_max_distance     40.0
+
 # Logic budget between flops: the 7.27 ns clock less clock-to-output, setup,
 # uncertainty, derate and about 0.8 ns of placed wire
 set abc_delay_ps         5000
 set abc_driver_cell      sg13g2_buf_4
 set abc_load_ff          6
 
-# Delay-driven mapping with a light structural pass, then gate sizing. Yosys's
-# default script missed the divider by 5.4 ns before placement, and this one
-# met every path with 1.3 ns to spare, for 19% more area before buffers are
-# removed.
-set abc_script           "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+# Area-recovering mapping (&nf) under the delay target, then ABC's buffering
+# and gate sizing. The buffers go at the floorplan and placement rebuffers on
+# placed wires. The old delay-driven map (map -B 0.9) took 22,800 um2 more
+# logic at placement. The sizing keeps the peak fit's divider step within
+# reach of the repair after the clock tree (-0.20 ns at placement, -0.41 ns
+# without it).
+set abc_script           "+strash;&get -n;&dch -f;&nf {D};&put;topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -62,8 +68,8 @@ set row_height           3.78
 # routed cell area and the SRAM area of run R6, on the site and row grid
 set target_utilization   0.56
 set core_aspect          1.5
-set core_width           1825.92
-set core_height          1217.16
+set core_width           1780.32
+set core_height          1186.92
 
 # The core ring sits in this margin. Its offset, two 5 um rings and the 2 um
 # gap take 16.5 um. The margins put the core's corner on the site, row and
@@ -193,9 +199,9 @@ set routing_adjustments {
 # repair at global route takes each layer's capacitance at that factor on top
 # of the corner's scale, and buffers the long buses with a margin, so that
 # the routed block's ECO only trims.
-set grt_capacitance_factor 1.24
-set grt_cap_margin         15
-set grt_slew_margin        15
+set grt_capacitance_factor 1.0
+set grt_cap_margin         0
+set grt_slew_margin        0
 
 # ----------------------------------------------------------------------------
 # Antennas, fill and stream-out
