@@ -92,11 +92,8 @@ foreach {tie_cell prefix} [list $tie_high_cell tie_high $tie_low_cell tie_low] {
             if {[$iterm getInst] eq $inst} {
                 continue
             }
-            set load [$iterm getInst]
-            set box  [$load getBBox]
-            dict set points [llength $loads] [list \
-                [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            lassign [$iterm getAvgXY] - x y
+            dict set points [llength $loads] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             lappend loads $iterm
             $iterm disconnect
         }
