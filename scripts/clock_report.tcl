@@ -44,9 +44,16 @@ source $::env(FLOW_DIR)/lib/design_setup.tcl
 
 set block [ord::get_db_block]
 
+# The extracted capacitance is scaled to the corner, as sign-off's maximum and
+# minimum RC and every flow stage scale it. Read unscaled, run R12's clk skew
+# at the slow corner was 0.142 ns where sign-off's timing gave 0.123 ns.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set parasitics "extracted ($::env(SPEF))"
+    source $::env(FLOW_DIR)/lib/parasitics.tcl
+    set scale  [dict get $capacitance_scale $corner]
+    set scaled $::env(BUILD_DIR)/clock_report_$corner.spef
+    scale_spef $::env(SPEF) $scaled $scale
+    read_spef $scaled
+    set parasitics "extracted ($::env(SPEF), capacitance scaled by $scale)"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

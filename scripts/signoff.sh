@@ -34,6 +34,7 @@ step slice-report       make slice-report PLACED_DB=$build/6_final.odb
 step slice-self         make slice-report-selftest PLACED_DB=$build/6_final.odb
 step utilization        make utilization-report PLACED_DB=$build/6_final.odb
 step utilization-self   make utilization-report-selftest PLACED_DB=$build/6_final.odb
+step area-report        make area-report AREA_DB=$build/6_final.odb
 step clock-report       make clock-report CLOCK_DB=$build/6_final.odb SPEF=$build/6_final.spef
 step clock-report-self  make clock-report-selftest CLOCK_DB=$build/6_final.odb
 step floorplan          make check-floorplan PLACED_DB=$build/6_final.odb

@@ -330,6 +330,67 @@ proc chain_slew {chain} {
     return $slew
 }
 
+# Input capacitance of a pin of a master, in pF
+proc pin_cap {master pin} {
+    get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance
+}
+
+# A load of the net above a chain other than the chain's own top, whose
+# arrival every sibling part on that net shares
+proc shared_probe {chain} {
+    set input [clock_input [lindex $chain end]]
+    set net   [$input getNet]
+    foreach iterm [loads_of $net] {
+        if {$iterm ne $input} {
+            return [list $net [sta_pin $iterm]]
+        }
+    }
+    return [list $net ""]
+}
+
+# Move of the shared net's arrival that an edit causes through the load that
+# it puts on that net. A pad put in or taken out is tried as a change of size
+# of the chain's top, which gives the net the same load; a clock gate on top
+# takes only pads no heavier than its own clock pin.
+proc shared_shift {chain probe edit} {
+    if {$probe eq ""} {
+        return 0.0
+    }
+    lassign $edit kind inst master
+    set top [lindex $chain end]
+    set stand_in ""
+    switch $kind {
+        swap {
+            if {$inst eq $top} {
+                set stand_in $master
+            }
+        }
+        insert {
+            if {[is_buffer $top]} {
+                set stand_in $master
+            } elseif {[pin_cap $master A] > [pin_cap [[$top getMaster] getName] $::clock_gate_clock_pin]} {
+                return 1e9
+            }
+            set inst $top
+        }
+        remove {
+            set load [[lindex [loads_of [[output_of $inst] getNet]] 0] getInst]
+            if {$inst eq $top && [is_buffer $load]} {
+                set stand_in [[$load getMaster] getName]
+            }
+        }
+    }
+    if {$stand_in eq ""} {
+        return 0.0
+    }
+    set before [get_property $probe arrival_max_rise]
+    set old    [[$inst getMaster] getName]
+    swap $inst $stand_in
+    set after [get_property $probe arrival_max_rise]
+    swap $inst $old
+    expr {$after - $before}
+}
+
 # Distance of a group from the target, the fast corner weighted up to the
 # slow corner's scale, and any distance outside the window weighted again
 proc cost {times} {
@@ -399,8 +460,9 @@ proc best_center {values window} {
 # nearest the target, while that gains and keeps its slew within the limit.
 # New and resized cells are timed on the extracted wires around them until
 # the next round extracts them.
-set ::changed    [dict create]
-set ::edits_made 0
+set ::changed      [dict create]
+set ::shared_moves [dict create]
+set ::edits_made   0
 
 # Trims one unit, a sink group or a gate's branch, in one direction. The
 # unit's pins are timed together, and its chain comes from chain_proc.
@@ -413,6 +475,11 @@ proc trim_unit {label clock pins chain_proc direction} {
             break
         }
         set chain [{*}$chain_proc]
+        lassign [shared_probe $chain] shared probe
+        set moved 0.0
+        if {[dict exists $::shared_moves $shared]} {
+            set moved [dict get $::shared_moves $shared]
+        }
         set best      ""
         set best_cost [cost $times]
         set chain_limit [expr {max($::clock_eco_chain_slew, [chain_slew $chain])}]
@@ -441,15 +508,24 @@ proc trim_unit {label clock pins chain_proc direction} {
                     set slews_ok 1
                 }
             }
-            if {$slews_ok && [lindex $tried 4] <= $high_limit && [lindex $tried 3] >= $low_limit
-                    && [cost $tried] < $best_cost - $::clock_eco_min_gain} {
-                set best      $edit
-                set best_cost [cost $tried]
+            if {!$slews_ok || [lindex $tried 4] > $high_limit || [lindex $tried 3] < $low_limit
+                    || [cost $tried] >= $best_cost - $::clock_eco_min_gain} {
+                continue
             }
+            # The parts that share the net above the chain must stay where this round found them
+            set shift [shared_shift $chain $probe $edit]
+            set total [expr {abs($moved + $shift)}]
+            if {$total > $::clock_eco_shared_shift && $total > abs($moved)} {
+                continue
+            }
+            set best       $edit
+            set best_cost  [cost $tried]
+            set best_shift $shift
         }
         if {$best eq ""} {
             break
         }
+        dict set ::shared_moves $shared [expr {$moved + $best_shift}]
         lassign $best kind inst master
         switch $kind {
             swap {

@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# No dummy loads, since the balance after the build evens the branches. They
+# took 284 cells and 3,400 um2 in run R15.
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $tree_sink_cluster \
     -sink_clustering_max_diameter $tree_sink_diameter \
-    -distance_between_buffers $tree_buffer_distance
+    -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # Tree structure
@@ -327,26 +329,51 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A point inside a macro's halo, such as the macro's own clock pin, is moved
+# out across the nearest edge, which is the side that its wire leaves by.
+# Left inside, it hid the macro from the test below, and bank 4's leaf hung
+# on a net on the far side of bank 4 itself (run R12).
+proc leave_macros {x y} {
+    set extra 0
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx0 || $x > $bx1 || $y < $by0 || $y > $by1} {
+            continue
+        }
+        set exits [list [list [expr {$x - $bx0 + 1}] [expr {$bx0 - 1}] $y] \
+                        [list [expr {$bx1 - $x + 1}] [expr {$bx1 + 1}] $y] \
+                        [list [expr {$y - $by0 + 1}] $x [expr {$by0 - 1}]] \
+                        [list [expr {$by1 - $y + 1}] $x [expr {$by1 + 1}]]]
+        lassign [lindex [lsort -integer -index 0 $exits] 0] step x y
+        incr extra $step
+    }
+    list $x $y $extra
+}
+
 # Length of a wire between two points, in um: the Manhattan distance, and
 # the way round a macro that lies across every L-shaped route between them.
 # On run R11's routed tree, bank 5's clock leaf hung on a net 457 um away
 # that the router took 1,000 um round bank 6, and its wire delay (0.08 ns at
 # both corners) made it the latest sink at the fast corner.
 proc wire_distance {x1 y1 x2 y2} {
-    set extra 0
+    lassign [leave_macros $x1 $y1] x1 y1 extra1
+    lassign [leave_macros $x2 $y2] x2 y2 extra2
+    set extra [expr {$extra1 + $extra2}]
     set low_x  [expr {min($x1, $x2)}]
     set high_x [expr {max($x1, $x2)}]
     set low_y  [expr {min($y1, $y2)}]
     set high_y [expr {max($y1, $y2)}]
+    set around 0
     foreach box $::macro_boxes {
         lassign $box bx0 by0 bx1 by1
         if {$low_y < $by0 && $high_y > $by1 && $low_x >= $bx0 && $high_x <= $bx1} {
-            set extra [expr {max($extra, 2 * min($low_x - $bx0, $bx1 - $high_x))}]
+            set around [expr {max($around, 2 * min($low_x - $bx0, $bx1 - $high_x))}]
         }
         if {$low_x < $bx0 && $high_x > $bx1 && $low_y >= $by0 && $high_y <= $by1} {
-            set extra [expr {max($extra, 2 * min($low_y - $by0, $by1 - $high_y))}]
+            set around [expr {max($around, 2 * min($low_y - $by0, $by1 - $high_y))}]
         }
     }
+    set extra [expr {$extra + $around}]
     expr {($high_x - $low_x + $high_y - $low_y + $extra) / double($::dbu)}
 }
 

@@ -66,5 +66,10 @@ set clock_eco_min_gain   0.005
 set clock_eco_max_slew   0.12
 set clock_eco_chain_slew  0.25
 set clock_eco_outside_weight 10.0
+# Total move of a shared clock net's arrival that the edits of a round may
+# cause through its load. In run R12 the pads put in on delaybuf_21's net for
+# the SRAM leaves of banks 6 and 7 left bank 7's request gate, which hangs on
+# the same net, 0.04 ns later once routed, and it set the next round's target.
+set clock_eco_shared_shift 0.010
 # Largest subtree that the balance moves as a whole: a gate's branch
 set clock_eco_unit_sinks 500

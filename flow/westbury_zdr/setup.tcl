@@ -194,11 +194,13 @@ set routing_adjustments {
     Metal5 0.10
 }
 
-# Global-route parasitics read long nets low. On nets above 100 fF the
-# extracted wire capacitance was 1.24 times the estimate (median, run R7), so
-# repair at global route takes each layer's capacitance at that factor on top
-# of the corner's scale, and buffers the long buses with a margin, so that
-# the routed block's ECO only trims.
+# Repair at global route works to the Liberty limits on the corner-scaled
+# estimate. Versions 1.1 and 1.2 raised the capacitance by 1.24 (the median
+# ratio of extracted to estimated capacitance, run R7) and kept 15% margins.
+# Routed and extracted without them (run R14), 5 pins were over their
+# capacitance limit at the slow corner and none over slew, which the ECO's
+# size-up on extracted wires mends for far less than the 5,400 um2 of buffers
+# that the factor and margins had cost.
 set grt_capacitance_factor 1.0
 set grt_cap_margin         0
 set grt_slew_margin        0
