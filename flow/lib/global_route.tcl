@@ -36,10 +36,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Hold is left to the ECO on the routed database. Before the routed balance
+# the clock skew reads up to 0.26 ns, and hold repair here put in 220 delay
+# cells in run R16, 95 of them on scan data inputs between clock-gate
+# branches.
 global_route -start_incremental
 repair_design -cap_margin $grt_cap_margin -slew_margin $grt_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_incremental_congestion.rpt
 
