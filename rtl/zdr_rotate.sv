@@ -15,13 +15,18 @@ module zdr_rotate #(
   output logic                   lane_word_valid
 );
 
-  logic                   stage_clk;
+  logic                   stage_west_clk;
+  logic                   stage_east_clk;
   logic                   lane_clk;
   logic [LANES-1:0][7:0]  lane_select;
   logic [LANES-1:0][47:0] lane_choice;
 
-  logic [7:0][47:0]       stage_word_q;
-  logic [LANES-1:0][7:0]  stage_select_q;
+  logic [3:0][47:0]       stage_word_west_q;
+  logic [3:0][47:0]       stage_word_east_q;
+  logic [LANES-1:0][3:0]  stage_select_west_q;
+  logic [LANES-1:0][3:0]  stage_select_east_q;
+  logic [7:0][47:0]       stage_word;
+  logic [LANES-1:0][7:0]  stage_select;
   logic                   stage_valid_q;
   logic [LANES-1:0][47:0] lane_word_q;
   logic                   lane_word_valid_q;
@@ -39,16 +44,42 @@ module zdr_rotate #(
 
   // -- Stage 1 ----------------------------------------------------------------
 
-  zdr_clock_gate u_stage_gate (
+  // Banks 0 to 3 and 4 to 7 stand in opposite columns, so stage 1 has a gate
+  // for each. Under one gate the branch spanned both columns, and its deeper
+  // tree set the insertion delay of all of clk.
+  zdr_clock_gate u_stage_gate_west (
     .clk         (clk),
     .enable      (word_valid),
     .test_enable (test_mode),
-    .gated_clk   (stage_clk)
+    .gated_clk   (stage_west_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    stage_word_q   <= bank_word;
-    stage_select_q <= lane_select;
+  zdr_clock_gate u_stage_gate_east (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage_east_clk)
+  );
+
+  always_ff @(posedge stage_west_clk) begin
+    stage_word_west_q <= bank_word[3:0];
+    for (int k = 0; k < LANES; k++) begin
+      stage_select_west_q[k] <= lane_select[k][3:0];
+    end
+  end
+
+  always_ff @(posedge stage_east_clk) begin
+    stage_word_east_q <= bank_word[7:4];
+    for (int k = 0; k < LANES; k++) begin
+      stage_select_east_q[k] <= lane_select[k][7:4];
+    end
+  end
+
+  always_comb begin
+    stage_word = {stage_word_east_q, stage_word_west_q};
+    for (int k = 0; k < LANES; k++) begin
+      stage_select[k] = {stage_select_east_q[k], stage_select_west_q[k]};
+    end
   end
 
   // -- Choice -----------------------------------------------------------------
@@ -57,7 +88,7 @@ module zdr_rotate #(
     for (int k = 0; k < LANES; k++) begin
       lane_choice[k] = '0;
       for (int bank = 0; bank < 8; bank++) begin
-        lane_choice[k] = lane_choice[k] | ({48{stage_select_q[k][bank]}} & stage_word_q[bank]);
+        lane_choice[k] = lane_choice[k] | ({48{stage_select[k][bank]}} & stage_word[bank]);
       end
     end
   end
