@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $tree_sink_cluster \
     -sink_clustering_max_diameter $tree_sink_diameter \
-    -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load
+    -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load \
+    -sink_clustering_buffer $tree_sink_buffer
 
 # ----------------------------------------------------------------------------
 # Tree structure

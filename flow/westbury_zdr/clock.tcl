@@ -12,6 +12,10 @@ set tree_balance_window  0.040
 # The kit's Liberty limits every net to a fanout of 8, the tree included
 set tree_buffers         {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set tree_root_buffer     sg13g2_buf_16
+# A leaf drives at most 8 sinks within 60 um. The builder took sg13g2_buf_16
+# for 197 of them in run R17, and sg13g2_buf_8 gave 5,100 um2 less area and an
+# earlier tree at the tree stage.
+set tree_sink_buffer     sg13g2_buf_8
 set tree_sink_cluster    8
 set tree_sink_diameter   60
 set tree_buffer_distance 100
