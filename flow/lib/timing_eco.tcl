@@ -209,7 +209,10 @@ if {$::env(ECO_BUFFER_PORTS)} {
 if {[info exists ::env(ECO_DOWNSIZE)] && $::env(ECO_DOWNSIZE)} {
     downsize_with_slack
 }
-repair_timing -setup -setup_margin $eco_setup_margin
+# Setup is repaired by sizing and pin swaps only. The global routes that a
+# rebuffering move builds its tree from can be incomplete on a routed net
+# (RSZ-0074 on a logic net in run R16's second round).
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
