@@ -23,7 +23,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth floorplan global-place place cts global-route route clock-eco eco final gds views picture signoff \
         scan-sim scan-sim-selftest reset-xsim reset-xsim-selftest clock-report utilization-report \
-        clock-report-selftest utilization-report-selftest area-report slice-report-selftest check-floorplan slice-report electrical-report \
+        clock-report-selftest utilization-report-selftest area-report congestion-map slice-report-selftest check-floorplan slice-report electrical-report \
         check-floorplan-selftest ci-checks ci-flow ci clean-flow antenna-strict antenna-strict-selftest FORCE
 
 # A failed stage leaves no output behind
@@ -315,6 +315,12 @@ slice-handoff:
 	FLOW_DIR=$(VIEWS_DIR)/slice PLACED_DB=$(FINAL_DB) SLICE_SITES=$(VIEWS_DIR)/slice/slice_sites.tsv \
 	    $(OPENROAD) -log $(READBACK_DIR)/slice_report.log $(VIEWS_DIR)/slice/slice_report.tcl > /dev/null
 	@tail -2 $(READBACK_DIR)/slice_report.log
+
+# Congestion picture of the global route, reduced for the run record
+congestion-map: $(BUILD_DIR)/5_1_grt.odb
+	MAP_DB=$(BUILD_DIR)/5_1_grt.odb MAP_IMAGE=$(BUILD_DIR)/5_1_grt_congestion.png \
+	    $(OPENROAD) -log $(BUILD_DIR)/congestion_map.log scripts/congestion_map.tcl
+	convert $(BUILD_DIR)/5_1_grt_congestion.png -resize 800x -colors 64 PNG8:runs/$(DESIGN)_congestion.png
 
 # The README's layout picture, reduced from the final stage's image
 picture: $(BUILD_DIR)/6_final.odb

@@ -145,9 +145,10 @@ Later work that changes the architecture gets the same review.
 
 Each finding was covered as below in run R10, the release run of version
 1.0 made by ``make signoff`` from a fresh clone (Run record, runs R7 to
-R10). Run R11, the release run of version 1.1, and run R12, which signed
-off version 1.2, ran the same checks with the same verdicts (Run record,
-runs R11 and R12), except where a row says otherwise.
+R10). Run R11, the release run of version 1.1, run R12, which signed
+off version 1.2, and run R18, the release run of version 1.3, ran the same
+checks with the same verdicts (Run record, runs R11, R12 and R14 to R19),
+except where a row says otherwise.
 
 +--------+--------------------------------------------------------------------+
 | No.    | What ran, and its result                                           |
@@ -174,16 +175,17 @@ runs R11 and R12), except where a row says otherwise.
 |        | bank output registers, are on their sites in the routed database   |
 |        | (largest displacement 0.000 um, ``make slice-report``).            |
 +--------+--------------------------------------------------------------------+
-| DR-7   | The floorplan check traces seven ``clk`` chains of 587 to 589      |
+| DR-7   | The floorplan check traces seven ``clk`` chains of 588 to 590      |
 |        | flops and one ``aclk`` chain of 149, none ending on a              |
 |        | synchronizer's first stage, and ``make scan-sim`` shifts all eight.|
 +--------+--------------------------------------------------------------------+
 | DR-8   | Sign-off hold slack is positive in both modes at the slow, typical |
 |        | and fast corners (the README gives the figures).                   |
 +--------+--------------------------------------------------------------------+
-| DR-9   | Utilization is 56.4% of a 1,825.92 by 1,217.16 um core at 1.5:1    |
-|        | (``make utilization-report``), the outline fixed at RTL freeze     |
-|        | inside the locked die area (sign-off ``goals``).                   |
+| DR-9   | Utilization is 55.9% of a 1,780.32 by 1,186.92 um core at 1.5:1    |
+|        | in R18 (``make utilization-report``), the outline of version 1.3   |
+|        | (Specification 8.1), inside the locked die area (sign-off          |
+|        | ``goals``). Version 1.2 had 56.2% of 1,825.92 by 1,217.16 um.      |
 +--------+--------------------------------------------------------------------+
 
 The runs also found the faults below, fixed as shown.
@@ -233,3 +235,81 @@ The runs also found the faults below, fixed as shown.
 |        |                                      |           | arrivals (Specification,       |                          |
 |        |                                      |           | section 11.1).                 |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+
+4. Area recovery review
+=======================
+
+The plan for version 1.3, which takes back standard-cell area and moves the
+block to a smaller outline (Specification, section 8.1), was reviewed before
+the runs. Its findings are listed below with their fix and the run that
+covers each. Run R18 is the release run of version 1.3.
+
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| No.    | Failing case                         | Severity  | Fix                            | Covered by               |
++========+======================================+===========+================================+==========================+
+| AR-1   | Hold judged only at the fast corner  | high      | Hold is met at every corner in | Sign-off ``slack`` of    |
+|        | keeps one delay cell where the SRAM  |           | both modes, with at least      | R18: ``func`` +0.069 ns  |
+|        | inputs need two: they hold for 0.85  |           | +0.05 ns at the slow and the   | slow, +0.063 ns fast;    |
+|        | to 1.11 ns at the slow corner and    |           | fast corner.                   | ``shift`` +0.242 and     |
+|        | 0.34 to 0.42 ns at fast, so slow     |           |                                | +0.066 ns.               |
+|        | hold would end 0.1 to 0.4 ns short.  |           |                                |                          |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| AR-2   | A clock offset at the SRAMs in place | medium    | The address and data paths     | Sign-off hold at the     |
+|        | of delay cells needs about 0.5 ns    |           | keep about two delay cells     | slow corner of R18       |
+|        | for each cell dropped, three times   |           | each (Specification, section   | (+0.069 ns) with 980     |
+|        | the 0.15 ns skew limit.              |           | 10.5). Only the other cells    | cells on those paths;    |
+|        |                                      |           | are candidates.                | clock report of R18.     |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| AR-3   | The 1.24 capacitance factor is the   | medium    | The factor and the 15% margins | Electrical report of     |
+|        | ratio of extracted to global-route   |           | are judged on a routed trial's | R14's routed database (5 |
+|        | capacitance, so at global route a    |           | extraction (Specification,     | pins over at slow, 1 at  |
+|        | repair without it passes by          |           | section 11.2).                 | typical, 0 at fast), and |
+|        | construction. Routed, the nets then  |           |                                | sign-off ``electrical``  |
+|        | read about 24% over (R6, with        |           |                                | of R18: 0 pins over at   |
+|        | neither, had 17 pins over at slow).  |           |                                | every corner.            |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+| AR-4   | Downsizing after routing had no      | medium    | Data-path cells only, with the | Sign-off ``electrical``  |
+|        | electrical or clock guard. A smaller |           | extracted load under 85% of    | of R18 (0 over, worst    |
+|        | cell has a lower capacitance limit,  |           | the smaller cell's limit and   | load 259.5 of 300 fF),   |
+|        | and the tree's sizes are the routed  |           | every slew within its limit at | 68 cells put back by the |
+|        | balance's steps.                     |           | each corner (Specification,    | guard, and the clock     |
+|        |                                      |           | section 11.3).                 | report of R18.           |
++--------+--------------------------------------+-----------+--------------------------------+--------------------------+
+
+The review also worked the outline arithmetic, the lane region (567 um
+between the keep-outs against 8 x 67.2 um), the bank columns, tie sharing
+at the kit's fanout of 8, the 64 fF limit at the SRAM outputs, IR drop,
+insertion delay and the 30-cycle latency, and found no fault in them.
+
+Run R12 left the weaknesses below. The table gives the fix made in version
+1.3 and what run R18 showed. Two of the four are not closed.
+
++--------+--------------------------------------+--------------------------------+--------------------------+
+| No.    | Weakness                             | Fix                            | Result in R18            |
++========+======================================+================================+==========================+
+| RW-1   | ``clk`` skew at the slow corner      | The clock report scales the    | Not met. ``clk`` skew    |
+|        | closed with 0.008 ns to spare        | extracted capacitance to the   | 0.136 ns slow and 0.132  |
+|        | (0.142 ns against 0.15 ns).          | corner as sign-off does (R12:  | ns fast, 0.014 and 0.018 |
+|        |                                      | 0.123 ns, sign-off 0.1228),    | ns under the limit,      |
+|        |                                      | and the routed balance no      | against the 0.03 ns      |
+|        |                                      | longer moves shared nets       | sought (``make           |
+|        |                                      | (Specification, section 11.1). | clock-report``).         |
++--------+--------------------------------------+--------------------------------+--------------------------+
+| RW-2   | The routed balance target rose each  | The edits of a round may move  | Partly. Targets 2.242,   |
+|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | 2.273 and 2.276 ns: the  |
+|        | by bank 7's request branch, which    | most 0.010 ns (Specification,  | second round still rose  |
+|        | pads on its shared net made later.   | section 11.1).                 | 0.031 ns, the third      |
+|        |                                      |                                | 0.003 ns.                |
++--------+--------------------------------------+--------------------------------+--------------------------+
+| RW-3   | Bank 4's SRAM leaf hung on a tap     | A point inside a halo is moved | Closed: the tree log of  |
+|        | across bank 4 itself, since the pin  | out across its nearest edge    | R18 (section 4 of the    |
+|        | inside the halo hid the macro.       | before the way round is        | run record).             |
+|        |                                      | counted.                       |                          |
++--------+--------------------------------------+--------------------------------+--------------------------+
+| RW-4   | The ``VDD`` drop rose from 0.20% to  | The grid is built with halos   | Cause found, fix not     |
+|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | effective. Drop 0.37%,   |
+|        | known cause. One rail under banks 1  | (Specification, section 9).    | worst node on the same   |
+|        | and 5 had no via stack across either |                                | rail under bank 5, which |
+|        | bank column, and R12's balance put   |                                | still has no stack       |
+|        | 137 uW of clock cells mid-span.      |                                | across the bank columns. |
++--------+--------------------------------------+--------------------------------+--------------------------+

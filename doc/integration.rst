@@ -6,8 +6,8 @@
 Westbury-ZDR Integration Notes
 ==============================
 
-This is version 1.2 of the block, built and signed off from commit 9283599.
-Westbury-ZDR is delivered as a hard block of 1,866.24 x 1,262.52 um with its
+This is version 1.3 of the block, built and signed off from commit 4a3b744.
+Westbury-ZDR is delivered as a hard block of 1,820.64 x 1,232.28 um with its
 origin at the lower left corner. Its signals are routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps across the whole outline, and TopMetal2 is
 left to the chip. Every signal pin lies on the outline, on Metal3 on the west
@@ -15,7 +15,10 @@ and east edges and on Metal4 on the north and south edges. ``make views``
 writes the hand-off files listed in section 9 from the final database into
 ``build/westbury_zdr/views/``, and ``make readback`` reads them back at the
 chip level (section 10). Figures that depend on the layout are those of run
-R12, which signed off version 1.2 (commit 9283599), and are marked so.
+R18, which signed off version 1.3 (commit 4a3b744), and are marked so.
+Version 1.3 has the same ports, pin edges and interfaces as version 1.2, on an
+outline 45.60 um narrower and 30.24 um lower (version 1.2: 1,866.24 x
+1,262.52 um, commit 9283599).
 
 1. Clocks
 =========
@@ -43,15 +46,16 @@ is not covered by the block's timing.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins. The chip's registers on the block's ports must
 therefore be clocked near that arrival, which the chip's clock tree must
-balance to. The mean arrivals of run R12, measured from an ideal edge at the
-block's clock pin, are given below.
+balance to. The mean arrivals of run R18, measured from an ideal edge at the
+block's clock pin with the extracted capacitance scaled to the corner, are
+given below.
 
 +----------+---------------------+---------------------+
 | Clock    | Slow corner         | Fast corner         |
 +==========+=====================+=====================+
-| ``clk``  | 2.349 ns            | 1.060 ns            |
+| ``clk``  | 2.258 ns            | 0.982 ns            |
 +----------+---------------------+---------------------+
-| ``aclk`` | 2.376 ns            | 1.047 ns            |
+| ``aclk`` | 2.282 ns            | 0.969 ns            |
 +----------+---------------------+---------------------+
 
 2. Outline and pins
@@ -236,8 +240,8 @@ them on the chip's nets (section 10).
 5. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are 26 upright TopMetal1 shapes each,
-24 straps and the two sides of the core ring, running across the whole
+The supply pins are upright TopMetal1 shapes, 25 for ``VDD`` and 26 for
+``VSS`` (23 and 24 straps and the two sides of the core ring), running across the whole
 height of the outline. TopMetal1 carries nothing else, so the
 abstract has no obstruction on it, and TopMetal2 is left to the chip, which
 joins the straps from its own grid. The SRAM array supply is joined to ``VDD``
@@ -246,15 +250,15 @@ inside the block.
 The limit of 3% static drop on each rail covers the chip and the block
 together, because their drops add. The block's own drop, measured from its
 TopMetal1 straps at the typical corner with the activity of the sustained
-workload, is given below for run R12. The chip's grid may therefore drop no
+workload, is given below for run R18. The chip's grid may therefore drop no
 more than the remainder up to the straps.
 
 +----------+--------------------+--------------------+------------------------+
-| Rail     | Block drop, R12    | Limit, both levels | Left to the chip       |
+| Rail     | Block drop, R18    | Limit, both levels | Left to the chip       |
 +==========+====================+====================+========================+
-| ``VDD``  | 5.2 mV (0.43%)     | 36 mV (3%)         | 30.8 mV (2.57%)        |
+| ``VDD``  | 4.4 mV (0.37%)     | 36 mV (3%)         | 31.6 mV (2.63%)        |
 +----------+--------------------+--------------------+------------------------+
-| ``VSS``  | 2.1 mV (0.17%)     | 36 mV (3%)         | 33.9 mV (2.83%)        |
+| ``VSS``  | 1.7 mV (0.14%)     | 36 mV (3%)         | 34.3 mV (2.86%)        |
 +----------+--------------------+--------------------+------------------------+
 
 The block's GDS contains no metal fill, and the block's DRC run leaves the
@@ -265,26 +269,26 @@ to the chip, which must fill around the block's shapes.
 =======
 
 The block has full scan in eight chains, each within one clock domain
-(Westbury-ZDR Specification, section 6). The chain lengths of run R12 are
+(Westbury-ZDR Specification, section 6). The chain lengths of run R18 are
 given below. The order of each chain is listed in
 ``westbury_zdr_scan_chains.tsv``.
 
 +------------+----------+---------------------------------+-----------------+
-| Chain      | Clock    | Ports                           | Flops, R12      |
+| Chain      | Clock    | Ports                           | Flops, R18      |
 +============+==========+=================================+=================+
-| 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 589             |
+| 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 590             |
 +------------+----------+---------------------------------+-----------------+
-| 1          | ``clk``  | ``scan_in[1]``, ``scan_out[1]`` | 588             |
+| 1          | ``clk``  | ``scan_in[1]``, ``scan_out[1]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
-| 2          | ``clk``  | ``scan_in[2]``, ``scan_out[2]`` | 587             |
+| 2          | ``clk``  | ``scan_in[2]``, ``scan_out[2]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
 | 3          | ``clk``  | ``scan_in[3]``, ``scan_out[3]`` | 588             |
 +------------+----------+---------------------------------+-----------------+
-| 4          | ``clk``  | ``scan_in[4]``, ``scan_out[4]`` | 587             |
+| 4          | ``clk``  | ``scan_in[4]``, ``scan_out[4]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
-| 5          | ``clk``  | ``scan_in[5]``, ``scan_out[5]`` | 588             |
+| 5          | ``clk``  | ``scan_in[5]``, ``scan_out[5]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
-| 6          | ``clk``  | ``scan_in[6]``, ``scan_out[6]`` | 588             |
+| 6          | ``clk``  | ``scan_in[6]``, ``scan_out[6]`` | 589             |
 +------------+----------+---------------------------------+-----------------+
 | 7          | ``aclk`` | ``scan_in[7]``, ``scan_out[7]`` | 149             |
 +------------+----------+---------------------------------+-----------------+
@@ -325,7 +329,7 @@ more than 5 um from its site.
        SLICE_SITES=slice/slice_sites.tsv openroad -exit slice/slice_report.tcl
 
 Both scripts find the registers by their instance names in the block's
-database. In run R12 the report, run from the views folder on the final
+database. In run R18 the report, run from the views folder on the final
 database, found all 2,088 registers (1,704 in the lanes and the 384 bank
 output registers) on their sites (largest displacement 0.000 um).
 
@@ -412,28 +416,28 @@ constrains it as a chip would. The steps are listed below.
 The comparison and the abstract check each have a self-test
 (``make readback-selftest``, ``make lef-gds-check-selftest``), which must see
 them fail on a view with one clock-to-output arc removed and on an abstract
-with one pin moved. The results of run R12 at the three corners are given
+with one pin moved. The results of run R18 at the three corners are given
 below.
 Slacks are the worst over the 139 timed port registers, and differences are
 Liberty less flat.
 
 +---------------------------------------+----------------+----------------+----------------+
-| Figure, run R12                       | Slow corner    | Typical corner | Fast corner    |
+| Figure, run R18                       | Slow corner    | Typical corner | Fast corner    |
 +=======================================+================+================+================+
-| Worst port setup slack, Liberty       | 2.835 ns       | 4.305 ns       | 4.557 ns       |
+| Worst port setup slack, Liberty       | 2.647 ns       | 3.780 ns       | 4.250 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port setup slack, flat          | 2.797 ns       | 4.304 ns       | 4.556 ns       |
+| Worst port setup slack, flat          | 2.604 ns       | 3.779 ns       | 4.250 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, Liberty        | 0.440 ns       | 0.254 ns       | 0.127 ns       |
+| Worst port hold slack, Liberty        | 0.291 ns       | 0.150 ns       | 0.050 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, flat           | 0.460 ns       | 0.265 ns       | 0.133 ns       |
+| Worst port hold slack, flat           | 0.316 ns       | 0.163 ns       | 0.057 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest setup difference              | +0.039 ns      | +0.013 ns      | +0.007 ns      |
+| Largest setup difference              | +0.044 ns      | +0.016 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest hold difference               | +0.038 ns      | +0.012 ns      | +0.006 ns      |
+| Largest hold difference               | +0.044 ns      | +0.016 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Block setup and hold slack, hand-off  | +0.417 ns,     | +1.592 ns,     | +2.108 ns,     |
-| SDC alone (func)                      | +0.107 ns      | +0.104 ns      | +0.080 ns      |
+| Block setup and hold slack, hand-off  | +0.101 ns,     | +1.497 ns,     | +2.089 ns,     |
+| SDC alone (func)                      | +0.069 ns      | +0.081 ns      | +0.063 ns      |
 +---------------------------------------+----------------+----------------+----------------+
 
 The abstract check found the 181 signal pins and both supply pins in the GDS,

@@ -517,21 +517,29 @@ and reaches the SRAM at least three edges after that read.
 
 The outline is a 1.5:1 rectangle (width 1.5 times height) at 56% utilization,
 where utilization is the placed standard-cell and macro area over the core
-area. It was fixed at RTL freeze (section 11.4) from the first routed block,
-run R6, which had 678,177 um2 of standard cells and 566,799 um2 of SRAM::
+area. Version 1.3 takes it from the routed cell area of run R18, its release
+run, which has 613,668 um2 of standard cells beside 566,799 um2 of SRAM::
 
-    core area = (678,177 um2 + 8 * 70,849.89 um2) / 0.56 = 2,223,171 um2
+    core area = (613,668 um2 + 8 * 70,849.89 um2) / 0.56 = 2,107,978 um2
 
-On the site (0.48 um) and row (3.78 um) grids this is a core of 1,825.92 by
-1,217.16 um (322 rows), inside a die of 1,866.24 by 1,262.52 um, or 2,356,165
-um2. The locked limit on the die area is 2,356,920 um2, and closure may not
-grow the outline. The core margins of 20.16 um (x) and 22.68 um (y) hold the
+On the site (0.48 um) and row (3.78 um) grids this is a core of 1,780.32 by
+1,186.92 um (314 rows, 3,709 sites), inside a die of 1,820.64 by 1,232.28 um,
+or 2,243,539 um2. Any cell area from 612,800 to 620,350 um2 gives the same
+rows and sites. The core was first drawn from the 615,000 um2 that the area
+recovery aimed at, and run R18 ran on it at 55.9% utilization. The locked limit on the die area is
+2,356,920 um2. The core margins of 20.16 um (x) and 22.68 um (y) hold the
 core ring and put the core's corner on the site, row and track grids.
 
-Runs R1 to R6 sized the core from the synthesized cell area grown by a factor
-of 1.20 (1,820.16 by 1,213.38 um in R6). The first estimate of the plan took
-32,000 cells of about 17 um2 and a factor of 1.15, for a core of 1,787 by
-1,191 um.
+Versions 1.0 to 1.2 had a core of 1,825.92 by 1,217.16 um (322 rows) in a die
+of 2,356,165 um2, fixed at RTL freeze (section 11.4) from the 678,177 um2 of
+standard cells of the first routed block, run R6. Version 1.3 recovers that
+area at its causes: tie cells shared by nearby pins (section 11.5), logic
+mapped for area under the delay target (section 11.6), repair at global route
+without margins (section 11.2), fewer hold delay cells and downsizing on the
+routed database (section 11.3), and a clock tree without dummy loads
+(section 11.1). Runs R1 to R6 sized the core from the synthesized cell area
+grown by a factor of 1.20. The first estimate of the plan took 32,000 cells
+of about 17 um2 and a factor of 1.15, for a core of 1,787 by 1,191 um.
 
 8.2 Arrangement
 ---------------
@@ -569,8 +577,8 @@ bank 3 (MX). Banks 4 to 7 stand likewise in the east column. The macro's pins
 lie on its lower edge in R0, so both pin rows of a pair face the 90 um channel
 between them.
 
-A column is 4 x 118.78 + 2 x 90 = 655 um tall, against a core height of 1,217
-um. The remaining 562 um of each side holds the stream and capture unit (west)
+A column is 4 x 118.78 + 2 x 90 = 655 um tall, against a core height of 1,187
+um. The remaining 532 um of each side holds the stream and capture unit (west)
 and the fit, servo and focus output (east). A channel holds the request, write
 data and output registers of its two banks (216 scan flops, 13,700 um2), their
 hold delay cells (about 2,800 um2, section 10.5) and their clock gates. That is
@@ -594,9 +602,9 @@ registers' places, bank 0's outputs drove up to 73.3 fF at the typical corner.
 8.4 Lane columns
 ----------------
 
-The lane region between the bank columns is 1,825.92 - 2 x 596.48 = 633 um
-wide, or 613 um inside the macro halos. Lane k occupies column k, at a pitch
-of the region's width over LANES, 76.6 um at LANES 8. A scan flop is 16.8 um
+The lane region between the bank columns is 1,780.32 - 2 x 596.48 = 587.4 um
+wide, or 567.4 um inside the macro halos. Lane k occupies column k, at a pitch
+of the region's width over LANES, 70.9 um at LANES 8. A scan flop is 16.8 um
 wide, so no more than four registers stand side by side (67.2 um), which
 leaves the rest of the column for the Booth recoders, compressor tree and
 adders.
@@ -639,6 +647,17 @@ and ``VDDARRAY!`` is joined to ``VDD``. The TopMetal1 straps are the block's
 supply pins, and TopMetal2 is left to the chip. The static drop must stay within
 3% of the supply on each rail, measured from the supply pins with the activity of
 the sustained workload.
+
+The grid generator drops a via stack whose pad crosses a macro's halo. In
+runs R11 and R12 the Metal1 rail 0.46 um under the halo of banks 1 and 5
+lost every stack across both bank columns, so about 600 um of 0.44 um rail
+on each side was fed from its two ends only. In R12 the routed clock balance
+placed about 137 uW of clock cells in the middle of the west span, and the
+drop on ``VDD`` rose from 0.20% to 0.43%, with its worst node on that rail.
+The grid is therefore built with each bank's halo 1 um inside its 10 um
+keep-out, and every rail meets a stack at each TopMetal1 strap, 75.6 um
+apart. The straps keep their pitch on the smaller core of version 1.3, since
+75.6 um is 20 rows.
 
 10. Timing budgets
 ==================
@@ -765,8 +784,12 @@ sign-off timing measures them.
 
 ``clk`` and ``aclk`` each get a tree of their own from ``sg13g2_buf_16``,
 ``sg13g2_buf_8`` and ``sg13g2_buf_4`` cells, with leaf clusters of at most 8
-sinks, because the kit's Liberty limits every net to a fanout of 8. The tree
-builder gives each gated branch its own subtree and hangs the clock gates on
+sinks, because the kit's Liberty limits every net to a fanout of 8. The
+builder adds no dummy loads, since the balance below evens the branches
+(they took 284 cells and 3,400 um2 in run R15), and its leaf buffers are
+``sg13g2_buf_8``, which drives 8 sinks within 60 um with room to spare. With
+``sg13g2_buf_16`` leaves the tree of run R17 had 5,100 um2 more cell area and
+arrived 0.04 ns later at the tree stage. The tree builder gives each gated branch its own subtree and hangs the clock gates on
 a tree of their own, which does not see the depth of the subtree below each
 gate. In run R6 this left the registers behind the gates up to 0.43 ns after
 the ungated ones at the slow corner.
@@ -787,7 +810,11 @@ stop a bank and the macro pin's load slows no register leaf. The leaf hangs
 on the nearest net that arrives early enough, and nearness, here and where
 the balance moves a pin to another net, is counted along the way that a wire
 can take: round a macro whose outline with its halo lies across every
-L-shaped route between the net's driver and the pin. In run R11 bank 5's
+L-shaped route between the net's driver and the pin. A point inside a halo,
+such as the macro's own clock pin, is first moved out across the nearest
+edge of the halo, the side its wire leaves by, and that step is counted. In
+run R12 bank 4's leaf hung on a net on the far side of bank 4 itself,
+because its pin lay inside the halo and the macro was not seen. In run R11 bank 5's
 leaf hung on a net 457 um away on the far side of bank 6, which the router
 took 1,000 um round it; that wire's 0.08 ns, nearly the same at both
 corners, made bank 5 the latest sink at the fast corner. After the
@@ -828,8 +855,15 @@ delay as measured on like buffers in the tree, a removal's as the delay
 from the pad's input to its load's), because a buffer put in or taken out
 leaves its nets without their extracted wires until the next extraction.
 No edit may move a pin of the part outside the window on the far side, or
-raise a sink's slew above 0.12 ns or a chain's above 0.25 ns. Only the nets
-whose pins changed are routed again.
+raise a sink's slew above 0.12 ns or a chain's above 0.25 ns. The edits of
+a round may together move the arrival of a net that feeds other parts, the
+net above a chain, by at most 0.010 ns through its load, and a pad is timed
+for this by a change of size of the chain's top cell that gives the net the
+same load. In run R12 the pads put on one such net for the SRAM leaves of
+banks 6 and 7 made bank 7's request branch, which hangs on the same net,
+0.04 ns later once routed, and that branch set each next round's target
+(2.335, 2.381 and 2.409 ns). Only the nets whose pins changed are routed
+again.
 
 On run R10's routed database the first versions of this stage showed what
 it must not do. Trials that put a buffer in and took it out again left the
@@ -841,9 +875,13 @@ tried in place, pads are decided on the model and made at the end, nodes
 near the root stay, and legalization leaves neighbouring cells free.
 
 The trees must meet the limits below at each corner, with the OCV derates
-off. Skew is the spread of the clock arrival over every register and SRAM
-clock pin of a clock, and the insertion delay is the mean of those arrivals.
-``scripts/clock_report.tcl`` checks them per clock and reports each branch.
+off and the extracted capacitance scaled to the corner as in sign-off
+timing (1.12 slow, 0.88 fast). Skew is the spread of the clock arrival over
+every register and SRAM clock pin of a clock, and the insertion delay is the
+mean of those arrivals. ``scripts/clock_report.tcl`` checks them per clock
+and reports each branch. Up to version 1.2 the report read the extracted
+capacitance unscaled at both corners, and gave R12's ``clk`` skew at the
+slow corner as 0.142 ns where sign-off's timing gives 0.123 ns.
 
 +--------------------------------------+-------------+-------------+
 | Quantity                             | Slow        | Fast        |
@@ -882,9 +920,33 @@ from the stream unit along the lane region, are buffered at global route,
 before detailed routing, so that the ECO on the routed database only trims.
 The global-route parasitics take each layer's capacitance scaled to the
 corner as the extracted parasitics are (1.12 at the slow corner, 0.88 at the
-fast), and ``repair_design`` keeps 10% of each capacitance and slew limit in
-hand. In run R6, which repaired at global route with nominal capacitance and
-no margin, 17 pins ended over their capacitance limit at the slow corner.
+fast), and ``repair_design`` works to the Liberty limits without margin.
+
+Versions 1.1 and 1.2 raised that capacitance by a further 1.24, the median
+ratio of extracted to global-route capacitance on nets over 100 fF (run R7),
+and kept 15% of each capacitance and slew limit in hand. Judged at global
+route, a repair without the factor passes by construction, so run R14 routed
+the block without either and extracted it. The table below gives the pins
+over their limits on that routed database (``flow/lib/electrical_report.tcl``
+on R14's ``5_route.odb`` and its extraction).
+
++------------+----------------------------+-----------------------+
+| Corner     | Pins over capacitance      | Pins over slew        |
++============+============================+=======================+
+| slow       | 5 (worst 340.0 of 300 fF)  | 0                     |
++------------+----------------------------+-----------------------+
+| typical    | 1 (307.7 of 300 fF)        | 0                     |
++------------+----------------------------+-----------------------+
+| fast       | 0                          | 0                     |
++------------+----------------------------+-----------------------+
+
+The ECO's size-up on extracted wires (section 11.3) mends such drivers one
+drive strength at a time. In run R18 it sized up 69 drivers (68 for load and
+one for slew, all at the slow corner) for 134 um2, against the 5,400 um2 of
+buffers that the factor and margins had added at global
+route in R12 over what R14 added, so neither is kept. In run R6, which
+repaired at global route with nominal capacitance and no margin while the
+ECO still judged routed nets by estimate, 17 pins ended over their limit.
 
 11.3 Closure on the routed database
 -----------------------------------
@@ -897,7 +959,25 @@ is within 15% of its limit, or over it, is first sized up one drive strength
 at a time, judged on the extracted wire at each of the slow, typical and fast
 corners, because ``repair_design`` sees routed nets by estimate only
 (EST-0027). Every port that switches gets a buffer, and only the nets whose
-pins or cells changed are routed again. The stage runs twice, so that the
+pins or cells changed are routed again.
+
+The first round then downsizes data-path cells whose paths keep the ECO's
+0.20 ns setup margin (``repair_timing -recover_power`` on the extracted
+wires). Clock-tree cells, clock gates, delay cells, ties and flops keep their
+sizes, because the tree's sizes are the routed balance's steps and a smaller
+delay cell gives hold back. A smaller cell stays only where its extracted
+load is under 85% of its own capacitance limit, which is lower than the
+larger cell's, and every slew on its net is within its limit, at each of the
+slow, typical and fast corners. Otherwise it is put back. Most data-path
+cells are already the smallest of their kind, so the gain is small
+(96 cells and 426 um2 in run R18, with 68 put back by the guard). Hold is repaired last with 0.065 ns of margin,
+the 0.05 ns target and a little more. At 0.08 ns the repair met shortfalls
+of a few picoseconds with whole delay cells, which add 0.55 ns at the slow
+corner. Global route repairs setup only and leaves hold to this stage.
+Before the routed balance the clock skew reads up to 0.26 ns, and in run R16
+the hold repair at global route put in 220 delay cells (95 on scan data
+inputs between clock-gate branches, 74 on register data inputs) against skew
+that the balance then took out. The stage runs twice, so that the
 second round sees the extracted wires of the nets that the first round routed
 again, which the first could only estimate. ``make electrical-report`` lists
 the worst extracted loads and slews against their limits at each corner, and
@@ -919,6 +999,62 @@ tied it while the check starts both designs from random states. The register
 now holds bits 15 to 10 only, and the constant low bits are added where the
 error is formed. The function is unchanged, and the testbench, the model
 comparison and the mutants pass on the changed RTL.
+
+Version 1.3 made a second change, with the tree stage of run R16 as its
+reason. The first stage of the rotation network had one clock gate for the
+440 registers at the channel mouths of both bank columns. Its branch spanned
+1,307 um, the tree builder gave it one more level than in R12 (7 to 8
+buffers from gate to leaf), and delayed the rest of ``clk`` to match, so the
+tree-stage balance target rose from 2.228 ns (R12) to 2.407 ns and ``clk``
+read 2.469 ns of insertion delay after the first routed balance round,
+against the 2.50 ns limit of section 11.1. Stage 1 now has a gate for each
+column (``u_stage_gate_west`` for banks 0 to 3, ``u_stage_gate_east`` for
+banks 4 to 7), both on the same enable. The same tree step on R16's placement
+then gave a target of 2.082 ns. The testbench, coverage and the mutants pass
+on the changed RTL, with the same two surviving mutants.
+
+11.5 Tie cells
+--------------
+
+Every register resets synchronously, so the asynchronous ``RESET_B`` of each
+scan flop is held high, and the SRAMs' ``A_BM``, ``A_DLY`` and BIST inputs are
+tied as well. Synthesis gives each tied pin a tie cell of its own (5,536 in
+version 1.2, 40,178 um2). After global placement ``flow/lib/tie_share.tcl``
+gathers the tied pins of each polarity into groups, taking each group's
+first pin row by row from the south-west and adding the nearest free pins,
+and drives each group from one tie cell at its median. A tie drives at most
+8 pins, each within 40 um (Manhattan) of the group's first pin, so every
+load lies within about 80 um of its tie once the tie is legalized (80.0 um
+at most in run R18, 827 ties). Ports that are constant keep a tie
+of their own, because their pins are on the die edge. ``make area-report``
+gives the number of ties and their largest load and spread.
+
+The limits rest on the tie's output and the kit's rules:
+
+* Fanout. The Liberty's default fanout limit of 8 binds every net.
+* Load. Eight ``RESET_B`` pins (4.8 fF each) and the wire of such a group
+  take well under a quarter of the 300 fF limit. The net never switches.
+* Antenna. The tie's output carries 0.39 um2 of diffusion, above the 0.16
+  um2 at which the kit's rule counts a diode, and joins the net on Metal1,
+  so every layer of the net is protected whatever gate area it carries.
+* ESD. No gate is tied straight to a rail. Each reaches the supply through
+  the tie's transistor, which limits the current into the gate oxide during
+  an event, and the short net on the lower metals keeps the noise coupled
+  onto the tied gates small.
+
+11.6 Synthesis
+--------------
+
+The logic is mapped by ABC for area under a delay target of 5.0 ns
+(``&nf``, with its structural choices), followed by ABC's buffering and gate
+sizing. Carries use a Sklansky prefix tree. ABC's buffers are removed at the
+floorplan, and placement buffers on the placed wires. Versions 1.0 to 1.2
+mapped for delay (``map -B 0.9``), which met every path by 1.3 ns before
+placement for 19% more area. On the same outline the area mapping placed
+23,900 um2 less standard-cell area (runs R14 and R15, 572,518 and 548,611
+um2 at placement). The only path that the area mapping made worse is the
+peak fit's divider step (-0.20 ns at placement, against +0.04 ns), which the
+repair after the clock tree closes.
 
 12. Chip-level read-back tolerance
 ==================================

@@ -60,6 +60,24 @@ is placed standard-cell area without fill.
 | R13  | 8       | GDS, sign-off | +0.417   | 0       | +0.080  | 0        | 0       | 681,695   | 56.2% of 2.222 mm2   |
 |      |         | (release)     |          |         |         |          |         |           |                      |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R14  | 8       | clock balance | not run  |         | not run | 0        | not run | 640,717   | 57.1% of 2.113 mm2   |
+|      |         | (stopped)     |          |         |         |          |         | (GRT)     |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R15  | 8       | timing ECO    | not run  |         | not run | 0        | not run | 620,120   | 56.2% of 2.113 mm2   |
+|      |         | (stopped)     |          |         |         |          |         | (GRT)     |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R16  | 8       | timing ECO    | not run  |         | not run | 0        | not run | 617,740   | 56.1% of 2.113 mm2   |
+|      |         | (failed)      |          |         |         |          |         | (GRT)     |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R17  | 8       | detailed      | not run  |         | not run | not run  | not run | 614,690   | 55.9% of 2.113 mm2   |
+|      |         | route (stop.) |          |         |         |          |         | (tree)    |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R18  | 8       | GDS, sign-off | +0.101   | 0       | +0.063  | 0        | 0       | 613,668   | 55.9% of 2.113 mm2   |
+|      |         | (release)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R19  | 8       | timing ECO    | not run  |         | not run | 0        | not run | 615,644   | 56.0% of 2.113 mm2   |
+|      |         | (stopped)     |          |         |         |          |         | (GRT)     |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -103,3 +121,12 @@ The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 and R12's ``signoff run --release`` in ``r12_release.txt``; R13's verdict
 lines are in ``r13_signoff.txt``.
 ``signoff.csv`` holds the figures that R12 recorded.
+
+Runs R14 to R19 use the outline of version 1.3 (Specification 8.1) and are
+described in ``r14_r16_area_recovery.rst``. Their area is the cell area on
+the final database, or at the stage named where the run stopped earlier.
+R14 and R15 ran ``make final`` at 6 threads in checkouts, R16 and R17 ``make
+signoff`` from fresh clones at 8 threads, and R18 and R19 ``make signoff``
+from fresh clones at 7 threads side by side. R18, at commit 4a3b744, is the
+release run of version 1.3: SIGNOFF PASS with 29 checks, every project check
+passing, and ``signoff run --release`` on its database SIGNOFF PASS with 30.

@@ -8,51 +8,75 @@ and closes a four-depth PI servo that sends a 16-bit focus code to the actuator
 DAC interface. Configuration and status use AXI4-Lite. The block is hardened
 flat on IHP SG13G2 at 137.5 MHz with `LANES` = 8 correlation lanes.
 
-![Routed layout, run R12](runs/westbury_zdr_routed.png)
+![Routed layout, run R18](runs/westbury_zdr_routed.png)
 
-**Version 1.2, commit 9283599: signed off.** Run R12, `make signoff` in a
-checkout equal to that commit, ended SIGNOFF PASS (29 checks passed) with
-every project check passing and nothing left in `signoff/pending`. Version
-1.2 hangs each SRAM clock leaf on a tap chosen by the length of the way
-round the macros (Specification 11.1); in version 1.1 (commit 1727d2a, run
-R11) bank 5's leaf hung on a net across bank 6, and `clk` skew at the fast
-corner missed its 0.15 ns by 0.001 ns. R12 took synthesis to placement from
-R11's build, whose inputs are unchanged, and ran every stage from the clock
-trees on. Run R13, `make signoff` from a fresh clone of 9283599 with an
-empty `build/` at 12 threads, gave the same final database (DEF, netlist and
-SPEF equal to R12's), SIGNOFF PASS with 29 checks and every project check
-passing (`runs/r13_signoff.txt`). Later commits change only the documents
-and run records.
+**Version 1.3, commit 4a3b744: signed off.** Run R18, `make signoff` from a fresh clone of that commit with an empty `build/` at 7 threads, ended SIGNOFF PASS (29 checks passed) with every project check passing ("make signoff: all steps passed", `runs/r18_signoff.txt`), and `signoff run --release` on its database ended SIGNOFF PASS (30 checks, `runs/r18_release.txt`). The standard cells take 613,668 um2 against 681,695 um2 in version 1.2, and the die 2,243,538 um2 against 2,356,165 um2. Version 1.3 takes back
+standard-cell area at its causes and moves the block to the smaller outline
+that 56% utilization in a 1.5:1 rectangle then gives (Specification 8.1):
+tie cells shared by groups of up to 8 nearby pins, logic mapped for area
+under the delay target, repair at global route without margins, hold left to
+the routed ECO, downsizing on extracted wires, and a clock tree without dummy
+loads and with `sg13g2_buf_8` leaves. One RTL change, with a report as its
+reason, gives the first rotation stage a clock gate for each bank column
+(Specification 11.4). The record is `runs/r14_r16_area_recovery.rst`.
+
+Open after version 1.3: `clk` skew at the slow corner has 0.014 ns to spare
+against its 0.15 ns limit, short of the 0.03 ns sought, and the routed
+balance's target still rises in its second round; the grid change meant to
+give the rail under banks 1 and 5 its via stacks across the bank columns
+did not reach it on the new outline (drop 0.37% on `VDD`); and about 197 of
+the 1,232 delay cells are estimated to be unneeded, most put in by the hold
+repair after the tree stage. The run record lists these.
+
+**Version 1.2, commit 9283599, stays signed off and rebuildable:** `make
+signoff` from a fresh clone of that commit ended SIGNOFF PASS with every
+project check passing (run R13, `runs/r13_signoff.txt`; figures of run R12,
+the same database).
 
 ## Targets and results
 
-The figures come from run R12 (`runs/r12_macro_taps.rst`), made by `make
-signoff` at 12 threads: the full `signoff run` with `--record` and the
-project's own checks after it. The run's figures are in `runs/signoff.csv`,
-its verdict lines in `runs/r12_signoff.txt`, and short report excerpts in
-`runs/r12_excerpts.txt`, `runs/r12_electrical.txt` and
-`runs/r12_clock_report.txt`. The release bars (`signoff run --release`,
-which also compares the figures against `runs/signoff.csv`) pass on R12's
-database (`runs/r12_release.txt`, 30 checks passed).
+Version 1.3's figures come from run R18, `make signoff` from a fresh
+clone of commit 4a3b744 with an empty `build/` at 7 threads: the full
+`signoff run` with `--record` (`runs/signoff.csv`) and the project's own
+checks after it. Its verdict lines are in `runs/r18_signoff.txt`, and
+short report excerpts in `runs/r18_*.txt`. Version 1.2's are those of run
+R12 (commit 9283599).
 
-| Target | Limit | Measured, R12 | Source |
-|---|---|---|---|
-| Core clock | 7.2727 ns, slow corner with OCV | setup +0.417 ns, TNS 0 (`func`); typical +1.601, fast +2.109; `shift` +35.104 slow | sign-off `slack` |
-| Hold, both modes | no negative slack; at least +0.05 ns fast (project) | +0.080 ns fast, +0.104 typical, +0.107 slow (`func`); +0.080, +0.141, +0.216 (`shift`) | sign-off `slack` |
-| AXI4-Lite clock | 14.5454 ns | met (within the figures above) | sign-off `slack` |
-| Throughput | one plane per 256 cycles | 256 cycles | bench `+test=workload` |
-| Latency | at most 30 cycles | 25 cycles | bench `+test=workload` |
-| Logic cells | about 32,000 planned | 32,311 (buffers and ties aside; synthesis unchanged since R10) | sign-off `size` |
-| Die area | at most 2,356,920 um2 (locked goal) | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
-| Utilization | 56% in a 1.5:1 rectangle | 56.2% (681,695 um2 of cells, 566,799 um2 of SRAM), core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
-| Slice displacement | at most 5 um | 0.000 um, 2,088 registers (1,704 lane, 384 bank output) | `make slice-report` |
-| Static IR drop | 3% per rail | 0.43% `VDD` (5.16 mV), 0.17% `VSS` | sign-off `ir` |
-| DRC and LVS | clean | clean (density not checked by the deck run) | sign-off `drc`, `lvs` |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 252.5 of 300 fF, worst slew 0.479 of 0.595 ns (bank 0 `A_MEN`), worst SRAM data output 8.8 of 64 fF (slow) | sign-off `electrical`, `make electrical-report` |
-| Antennas, stricter deck | ratio at most 220 | none over 220; two over 200 (202.8 on `scan_in[0]`, 200.2), none into an SRAM input | `make antenna-strict` |
-| Clock skew and insertion | Specification 11.1 | met: `clk` skew 0.142 ns slow and 0.103 fast against 0.15 ns; `aclk` 0.066 and 0.038; insertion 2.349 and 1.060 ns, `aclk` less `clk` +0.027 ns slow, -0.013 fast | `make clock-report` |
-| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.039 ns slow, +0.013 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | `make readback` |
-| Power | not limited | 66.6 mW at the workload, typical corner | sign-off `power` |
+The table below gives each target with version 1.3's figure (run R18) beside
+version 1.2's (run R12).
+
+| Target | Limit | Version 1.3, R18 | Version 1.2, R12 | Source |
+|---|---|---|---|---|
+| Standard-cell area | at most 620,000 um2 (area recovery) | 613,668 um2 (33,880 cells) | 681,695 um2 (45,121 cells) | sign-off `placement`, `make area-report` |
+| Die area | at most 2,356,920 um2 (locked goal) | 2,243,538 um2, die 1,820.64 x 1,232.28 um | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
+| Utilization | 56% in a 1.5:1 rectangle | 55.9%, core 1,780.32 x 1,186.92 um (1.4999:1) | 56.2%, core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
+| Core clock | 7.2727 ns, slow corner with OCV | setup +0.101 ns, TNS 0 (`func`); typical +1.494, fast +2.089 | +0.417 ns; typical +1.601, fast +2.109 | sign-off `slack` |
+| Hold, both modes | met at every corner, at least +0.05 ns slow and fast | `func` +0.069 slow, +0.081 typical, +0.063 fast; `shift` +0.242, +0.141, +0.066 | `func` +0.107, +0.104, +0.080; `shift` +0.216, +0.141, +0.080 | sign-off `slack` |
+| Power | not limited | 64.0 mW at the workload, typical corner (clock 14.9 mW) | 66.6 mW (clock 16.7 mW) | sign-off `power` |
+| Throughput and latency | one plane per 256 cycles, at most 30 cycles | 256 cycles, 25 cycles | 256, 25 | bench `+test=workload` |
+| Logic cells | about 32,000 planned | 26,396 (buffers and ties aside) | 32,311 | sign-off `size` |
+| Slice displacement | at most 5 um | 0.000 um, 2,088 registers | 0.000 um, 2,088 | `make slice-report` |
+| Static IR drop | 3% per rail | 0.37% `VDD` (4.41 mV), 0.14% `VSS` (1.71 mV) | 0.43% `VDD`, 0.17% `VSS` | sign-off `ir` |
+| DRC and LVS | clean | clean (density not checked by the deck run) | clean | sign-off `drc`, `lvs` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 259.5 of 300 fF, worst slew 0.308 of 0.595 ns (bank 5 `A_MEN`), worst SRAM data output 7.9 of 64 fF (slow) | 0 over; 252.5 of 300 fF, 0.479 of 0.595 ns, 8.8 of 64 fF | sign-off `electrical`, `make electrical-report` |
+| Clock skew and insertion | Specification 11.1 (corner-scaled parasitics from version 1.3) | `clk` skew 0.136 ns slow, 0.132 fast; `aclk` 0.085, 0.042; insertion 2.258 and 0.982 ns; `aclk` less `clk` +0.023 slow, -0.013 fast | `clk` 0.142 and 0.103 (unscaled; 0.123 slow scaled); insertion 2.349 and 1.060 | `make clock-report` |
+| Antennas, stricter deck | ratio at most 220 | no antenna result at all (none over 200) | none over 220, two over 200 | `make antenna-strict` |
+| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.044 ns slow, +0.016 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | +0.039, +0.013, +0.007 ns | `make readback` |
+| Tie cells | at most 8 pins within 40 um of a group's first pin (Specification 11.5) | 827 ties, largest load 8 pins, largest spread 80.0 um | 5,536 ties, one pin each | `make area-report` |
+
+Cell area by class, from `make area-report` (`runs/r12_area.txt`,
+`runs/r18_area.txt`), is given below.
+
+| Class | Version 1.3, R18 (um2) | Version 1.2, R12 (um2) |
+|---|---|---|
+| Scan flops | 271,380 (4,272) | 270,903 (4,264) |
+| Combinational logic | 244,271 (22,042) | 269,518 (28,206) |
+| Buffers, clock tree | 41,281 (1,618) | 43,916 (1,544) |
+| Buffers, other | 26,594 (3,529) | 32,216 (3,907) |
+| Tie cells | 6,002 (827) | 40,178 (5,536) |
+| Delay cells | 20,098 (1,232) | 20,784 (1,274) |
+| Clock gates and antenna diodes | 4,043 (360) | 4,180 (390) |
+| Total | 613,668 (33,880) | 681,695 (45,121) |
 
 ## Layout of the repository
 
@@ -90,6 +114,7 @@ project's own checks and the hand-off views:
 | `make reset-xsim` | four-state simulation in Icarus, no control output unknown after reset |
 | `make slice-report` | lane and bank output register displacement on the routed database, none over 5 um |
 | `make utilization-report` | utilization (cells and macros over the core, fill aside) and aspect ratio |
+| `make area-report` | standard-cell area by class and unit, tie cells' largest load and spread (a report, no limit) |
 | `make clock-report` | skew, insertion delay and the `aclk`/`clk` match per clock and branch at the slow and fast corner |
 | `make check-floorplan` | floorplan, pins, scan chains and layers |
 | `make antenna-strict` | the stricter KLayout antenna deck, made from the kit's at run time, on the final GDS |
@@ -97,9 +122,11 @@ project's own checks and the hand-off views:
 | `make electrical-report` | worst extracted loads, slews and setup paths per corner (a report, no limit) |
 
 Each check has a `-selftest` target that must see it fail on a broken
-input. The whole rebuild took 78 minutes at `THREADS=12` in run R11 (the
-three clock balance rounds about 35 of them), and the sign-off run and own
-checks about 60 more. `make views` writes the hand-off
+input. In run R18 the rebuild to GDS took 78 minutes at `THREADS=7`, beside
+another run of the same size, and the sign-off run 17 minutes; the own
+checks, the views and the read-back took 20 minutes more. `make congestion-map` draws the global route's
+congestion (`runs/westbury_zdr_congestion.png`, run R18: no overflow).
+`make views` writes the hand-off
 views under `build/westbury_zdr/views/`: GDS, LEF, Liberty at the slow,
 typical and fast corner (each with a `_min` library for hold), the final
 netlist and a copy with supply pins, SPEF at each corner, a self-contained
@@ -130,8 +157,12 @@ the freeze corrected a comment in `rtl/zdr_reset_sync.sv`. One change was
 made after it, with the sign-off `rtl` report of run R6 as its reason: the
 peak fit's error base held a bit that is constant once loaded, which
 synthesis tied, and the register now holds only its varying bits 15 to 10
-(`rtl/zdr_peak_fit.sv`, Specification 11.4). The testbench, the model
-comparison, coverage and the mutants pass on the changed RTL. Any further
+(`rtl/zdr_peak_fit.sv`, Specification 11.4). Version 1.3 made a second,
+with the tree stage of run R16 as its reason: the first rotation stage has a
+clock gate for each bank column (`rtl/zdr_rotate.sv`), because one gate's
+branch across both columns set the insertion delay of all of `clk`. The
+testbench, the model comparison, coverage and the mutants pass on both
+changed versions of the RTL, with the same two surviving mutants. Any further
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
