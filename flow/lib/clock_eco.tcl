@@ -299,8 +299,10 @@ proc candidate_edits {chain later} {
         if {$next >= 0 && $next < [llength $sizes]} {
             lappend edits [list swap $inst [lindex $sizes $next]]
         }
-        # A pad that drives one cell may be taken out
-        if {!$later && $inst ne $leaf && [regexp {_balance_pad_[0-9]+$} [$inst getName]]} {
+        # A pad that drives one cell may be taken out, unless it repeats a
+        # long wire
+        if {!$later && $inst ne $leaf && [regexp {_balance_pad_[0-9]+$} [$inst getName]]
+                && ![repeats_wire $inst]} {
             lappend edits [list remove $inst ""]
         }
     }
@@ -310,6 +312,18 @@ proc candidate_edits {chain later} {
         }
     }
     return $edits
+}
+
+# A pad whose input slew is well above its output slew repeats the wire
+# before it. Taken out, it passes that slew to the cell that it drives: run
+# R18's first round took out four such pads (input slew 0.13 to 0.14 ns,
+# output 0.03 to 0.04 ns at the slow corner), each next cell became up to
+# 0.05 ns slower, and bank 4's request branch came out 0.08 ns later than
+# foretold and set the next round's target 0.03 ns later.
+proc repeats_wire {pad} {
+    set input  [get_property [sta_pin [$pad findITerm A]] slew_max_rise]
+    set output [get_property [sta_pin [output_of $pad]] slew_max_rise]
+    expr {$input - $output > $::clock_eco_repeater_slew}
 }
 
 # Delay that taking out a pad saves: from its input to its load's input

@@ -64,6 +64,9 @@ set clock_eco_pad_reach  20
 set clock_eco_steps      8
 set clock_eco_min_gain   0.005
 set clock_eco_max_slew   0.12
+# A pad whose input slew exceeds its output slew by more than this, in ns,
+# repeats a long wire and is not taken out
+set clock_eco_repeater_slew 0.05
 set clock_eco_chain_slew  0.25
 set clock_eco_outside_weight 10.0
 # Total move of a shared clock net's arrival that the edits of a round may
