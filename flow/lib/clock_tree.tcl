@@ -855,25 +855,7 @@ foreach inst $tree_cells {
 }
 
 repair_timing -setup -setup_margin $repair_setup_margin
-
-# Hold is repaired here only into the SRAMs, whose inputs hold for 0.85 to
-# 1.11 ns at the slow corner (Specification 10.5) whatever the clock does.
-# Between registers, hold depends on the skew, which the routed balance sets
-# (Specification 11.1): repaired here, on the tree's placement estimate, 160
-# of run R18's delay cells were not needed once routed. The routed ECO
-# repairs those paths on the extracted clock.
-set flop_data_pins {}
-foreach pin [all_registers -data_pins] {
-    if {[lindex [split [get_full_name $pin] /] end] in $register_data_pins} {
-        lappend flop_data_pins $pin
-    }
-}
-if {[llength $flop_data_pins] == 0} {
-    error "no register data pins to leave to the routed hold repair"
-}
-set_false_path -hold -to $flop_data_pins
 repair_timing -hold -hold_margin $repair_hold_margin
-unset_path_exceptions -hold -to $flop_data_pins
 
 detailed_placement
 optimize_mirroring

@@ -62,5 +62,3 @@ set tree_routed_offsets  {aclk 0.12}
 # ----------------------------------------------------------------------------
 set repair_setup_margin  0.05
 set repair_hold_margin   0.05
-# Register data pins whose hold the routed ECO repairs, not the tree stage
-set register_data_pins   {D SCD SCE}
