@@ -299,14 +299,10 @@ proc candidate_edits {chain later} {
         if {$next >= 0 && $next < [llength $sizes]} {
             lappend edits [list swap $inst [lindex $sizes $next]]
         }
-        # A pad that drives one cell may be taken out, the tree stage's and
-        # this stage's own
-        if {!$later && $inst ne $leaf && [regexp {_(balance|eco)_pad_[0-9]+$} [$inst getName]]} {
+        # A pad that drives one cell may be taken out
+        if {!$later && $inst ne $leaf && [regexp {_balance_pad_[0-9]+$} [$inst getName]]} {
             lappend edits [list remove $inst ""]
         }
-    }
-    if {$::sizes_only} {
-        return [lsearch -all -inline -index 0 $edits swap]
     }
     if {$later} {
         dict for {master delay} $::pad_delay {
@@ -316,25 +312,13 @@ proc candidate_edits {chain later} {
     return $edits
 }
 
-# Delay that taking out a pad saves: from its input to its load's input,
-# less what its load then loses to the slower edge that the pad took in. A
-# buffer's delay here grows by about half of any rise in its input slew: on
-# run R18's tree, taking out pads whose input slew was 0.13 to 0.14 ns and
-# whose output slew was 0.03 to 0.04 ns made each next cell up to 0.05 ns
-# slower, and bank 4's request branch came out 0.08 ns later than the plain
-# difference foretold. In run R20 pads put in at the end of long wires
-# showed the same: the pad took 0.06 ns more than on a sharp edge and the
-# leaf behind it 0.04 ns less.
+# Delay that taking out a pad saves: from its input to its load's input
 proc removal_delay {pad} {
-    set load  [lindex [loads_of [[output_of $pad] getNet]] 0]
+    set load [lindex [loads_of [[output_of $pad] getNet]] 0]
     set input [sta_pin [$pad findITerm A]]
     set below [sta_pin $load]
-    set slow_gain [expr {[get_property $input slew_max_rise] - [get_property $below slew_max_rise]}]
-    set fast_gain [expr {[get_property $input slew_min_rise] - [get_property $below slew_min_rise]}]
-    list [expr {[get_property $below arrival_max_rise] - [get_property $input arrival_max_rise]
-                - $::clock_eco_slew_delay * max(0.0, $slow_gain)}] \
-        [expr {[get_property $below arrival_min_rise] - [get_property $input arrival_min_rise]
-                - $::clock_eco_slew_delay * max(0.0, $fast_gain)}]
+    list [expr {[get_property $below arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+        [expr {[get_property $below arrival_min_rise] - [get_property $input arrival_min_rise]}]
 }
 
 # Slowest slew at the outputs of a chain's cells
@@ -476,8 +460,6 @@ proc best_center {values window} {
 # nearest the target, while that gains and keeps its slew within the limit.
 # New and resized cells are timed on the extracted wires around them until
 # the next round extracts them.
-# A round of sizes only changes no net's pins
-set ::sizes_only [expr {[info exists ::env(ECO_SIZES_ONLY)] && $::env(ECO_SIZES_ONLY) eq "1"}]
 set ::changed      [dict create]
 set ::shared_moves [dict create]
 set ::edits_made   0
@@ -620,54 +602,33 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# The target: late parts are first brought earlier, toward the arrival that
-# most of clk's sink groups share. Both clocks then take as their target that
+# Late parts are first brought earlier, toward the arrival that most of
+# clk's sink groups share. Both clocks then take as their target that
 # arrival or the latest group less the window, whichever is later, so that
 # aclk and clk keep one insertion delay, and every part is brought onto it.
-# A round of sizes only keeps the target of the round before
-# (ECO_TARGET_FROM) and brings back the parts that the routing of that round
-# moved out of the window.
 measure_pads
 dict for {master delay} $::pad_delay {
     puts [format "Pad %s: %.3f ns slow, %.3f ns fast (%d placed)" $master {*}$delay]
 }
-if {[info exists ::env(ECO_TARGET_FROM)] && $::env(ECO_TARGET_FROM) ne ""} {
-    set target_file $build_dir/$::env(ECO_TARGET_FROM)_target.tcl
-    if {![file exists $target_file]} {
-        error "clock_eco: the target of the round before, $target_file, is missing"
-    }
-    source $target_file
-    set ::target [dict create slow $kept_target_slow fast $kept_target_fast]
-    puts [format "Clock ECO target kept from %s: %.3f ns slow, %.3f ns fast" \
-        $::env(ECO_TARGET_FROM) $kept_target_slow $kept_target_fast]
-    set passes {earlier later earlier later earlier}
-} else {
-    set center [best_center $slow_all $clock_eco_window]
-    set ::target [dict create slow $center fast [expr {$center / $fast_weight}]]
-    puts [format "Clock ECO: most groups of %s lie within %.3f ns of %.3f ns at slow, fast weight %.2f" \
-        $tree_reference_clock $clock_eco_window $center $fast_weight]
-    trim_trees earlier
+set center [best_center $slow_all $clock_eco_window]
+set ::target [dict create slow $center fast [expr {$center / $fast_weight}]]
+puts [format "Clock ECO: most groups of %s lie within %.3f ns of %.3f ns at slow, fast weight %.2f" \
+    $tree_reference_clock $clock_eco_window $center $fast_weight]
+trim_trees earlier
 
-    set latest 0.0
-    foreach row [group_rows] {
-        lassign $row net clock times
-        if {[lindex $times 0] > $latest} {
-            set latest [lindex $times 0]
-            set latest_net $net
-        }
+set latest 0.0
+foreach row [group_rows] {
+    lassign $row net clock times
+    if {[lindex $times 0] > $latest} {
+        set latest [lindex $times 0]
+        set latest_net $net
     }
-    set slow_target [expr {max($center, $latest - $clock_eco_window)}]
-    set ::target [dict create slow $slow_target fast [expr {$slow_target / $fast_weight}]]
-    puts [format "Clock ECO target: %.3f ns slow, %.3f ns fast (latest group %s at %.3f ns)" \
-        $slow_target [dict get $::target fast] [string map {\\ {}} [$latest_net getName]] $latest]
-    set passes {later earlier later earlier}
 }
-set out [open ${eco_output}_target.tcl w]
-puts $out "# Clock ECO target of [file tail $eco_output], written by flow/lib/clock_eco.tcl"
-puts $out [format "set kept_target_slow %.4f" [dict get $::target slow]]
-puts $out [format "set kept_target_fast %.4f" [dict get $::target fast]]
-close $out
-foreach pass $passes {
+set slow_target [expr {max($center, $latest - $clock_eco_window)}]
+set ::target [dict create slow $slow_target fast [expr {$slow_target / $fast_weight}]]
+puts [format "Clock ECO target: %.3f ns slow, %.3f ns fast (latest group %s at %.3f ns)" \
+    $slow_target [dict get $::target fast] [string map {\\ {}} [$latest_net getName]] $latest]
+foreach pass {later earlier later earlier} {
     trim_trees $pass
 }
 puts "Clock ECO edits: $::edits_made"

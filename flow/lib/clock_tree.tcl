@@ -562,37 +562,6 @@ proc shift_pin {clock branch pin inst delay leaf} {
     return 0
 }
 
-# Sinks in clusters whose members all lie within the leaf diameter of the
-# cluster's first sink, taken from the left, at most a leaf's fanout each
-proc sink_clusters {sinks} {
-    set reach [expr {$::tree_sink_diameter * $::dbu}]
-    set left {}
-    foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend left [list $x $y $iterm]
-    }
-    set left [lsort -integer -index 0 $left]
-    set clusters {}
-    while {[llength $left] > 0} {
-        set left [lassign $left seed]
-        lassign $seed seed_x seed_y
-        set cluster [list [lindex $seed 2]]
-        set rest {}
-        foreach entry $left {
-            lassign $entry x y iterm
-            if {[llength $cluster] < $::tree_max_fanout
-                    && abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
-                lappend cluster $iterm
-            } else {
-                lappend rest $entry
-            }
-        }
-        lappend clusters $cluster
-        set left $rest
-    }
-    return $clusters
-}
-
 # Delays every sink group and gate branch onto the clock's target, which is
 # its latest group once the gates have moved
 proc balance_clock {clock} {
@@ -651,23 +620,17 @@ proc balance_clock {clock} {
         if {$leaf} {
             incr changes [shift_pin $clock $branch [$inst findITerm A] $inst $delay 1]
         } elseif {$delay > 0} {
-            # Sinks that share a net with the tree get leaf buffers of their
-            # own, one for each cluster of them within a leaf's diameter.
-            # The builder hangs such sinks on upper nets that span the
-            # bank's width, and one leaf for all of them spread its own sinks
-            # by 0.043 ns once routed (run R18), which no later trim of the
-            # group as a whole could take back.
-            foreach cluster [sink_clusters [dict get $record sinks]] {
-                set x 0.0
-                set y 0.0
-                foreach iterm $cluster {
-                    lassign [[$iterm getInst] getLocation] sink_x sink_y
-                    set x [expr {$x + $sink_x / double([llength $cluster])}]
-                    set y [expr {$y + $sink_y / double([llength $cluster])}]
-                }
-                insert_cell $clock leaf $::tree_leaf_buffer $net $cluster $x $y
-                incr changes
+            # Sinks that share a net with the tree get a leaf buffer of their own
+            set sinks [dict get $record sinks]
+            set x 0.0
+            set y 0.0
+            foreach iterm $sinks {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                set x [expr {$x + $sink_x / double([llength $sinks])}]
+                set y [expr {$y + $sink_y / double([llength $sinks])}]
             }
+            insert_cell $clock leaf $::tree_leaf_buffer $net $sinks $x $y
+            incr changes
         }
     }
     return [list $changes $target]

@@ -45,10 +45,12 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width \
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $strap_layer_high]
 
-# A rail's via stack whose pad crosses a bank's halo is dropped. Under banks 1
-# and 5 one rail lost every stack across both bank columns (run R12, 0.43%
-# drop on VDD), so the grid is built with the halos a micron smaller than the
-# keep-out.
+# The grid is built with the banks' halos a micron inside the keep-out, as
+# in the signed-off version 1.3. This was meant to give the VDD rail under
+# banks 1 and 5 its via stacks across the bank columns, on the reading that a
+# stack whose pad crosses a halo is dropped. It does not: rebuilt on run
+# R18's floorplan with halos of 0 to 9 um the rail stays without stacks,
+# and only without the SRAM grids does it get them (Specification 9).
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set halo [expr {round(($macro_halo - 1.0) * $dbu)}]

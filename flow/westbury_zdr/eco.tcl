@@ -64,9 +64,6 @@ set clock_eco_pad_reach  20
 set clock_eco_steps      8
 set clock_eco_min_gain   0.005
 set clock_eco_max_slew   0.12
-# Delay that a clock buffer gains per unit of input slew, for the model of a
-# pad taken out (0.47 to 0.53 on the pads of runs R18 and R20)
-set clock_eco_slew_delay 0.5
 set clock_eco_chain_slew  0.25
 set clock_eco_outside_weight 10.0
 # Total move of a shared clock net's arrival that the edits of a round may
