@@ -282,34 +282,44 @@ at the kit's fanout of 8, the 64 fF limit at the SRAM outputs, IR drop,
 insertion delay and the 30-cycle latency, and found no fault in them.
 
 Run R12 left the weaknesses below. The table gives the fix made in version
-1.3 and what run R18 showed. Two of the four are not closed.
+1.3, what its release run R18 showed, and what the later trials R20 to R22
+showed (``runs/r20_r22_clock_balance.rst``). Three of the four are not
+closed; the cause of R12's drop was found, as the review asked.
 
-+--------+--------------------------------------+--------------------------------+--------------------------+
-| No.    | Weakness                             | Fix                            | Result in R18            |
-+========+======================================+================================+==========================+
-| RW-1   | ``clk`` skew at the slow corner      | The clock report scales the    | Not met. ``clk`` skew    |
-|        | closed with 0.008 ns to spare        | extracted capacitance to the   | 0.136 ns slow and 0.132  |
-|        | (0.142 ns against 0.15 ns).          | corner as sign-off does (R12:  | ns fast, 0.014 and 0.018 |
-|        |                                      | 0.123 ns, sign-off 0.1228),    | ns under the limit,      |
-|        |                                      | and the routed balance no      | against the 0.03 ns      |
-|        |                                      | longer moves shared nets       | sought (``make           |
-|        |                                      | (Specification, section 11.1). | clock-report``).         |
-+--------+--------------------------------------+--------------------------------+--------------------------+
-| RW-2   | The routed balance target rose each  | The edits of a round may move  | Partly. Targets 2.242,   |
-|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | 2.273 and 2.276 ns: the  |
-|        | by bank 7's request branch, which    | most 0.010 ns (Specification,  | second round still rose  |
-|        | pads on its shared net made later.   | section 11.1).                 | 0.031 ns, the third      |
-|        |                                      |                                | 0.003 ns.                |
-+--------+--------------------------------------+--------------------------------+--------------------------+
-| RW-3   | Bank 4's SRAM leaf hung on a tap     | A point inside a halo is moved | Closed: the tree log of  |
-|        | across bank 4 itself, since the pin  | out across its nearest edge    | R18 (section 4 of the    |
-|        | inside the halo hid the macro.       | before the way round is        | run record).             |
-|        |                                      | counted.                       |                          |
-+--------+--------------------------------------+--------------------------------+--------------------------+
-| RW-4   | The ``VDD`` drop rose from 0.20% to  | The grid is built with halos   | Cause found, fix not     |
-|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | effective. Drop 0.37%,   |
-|        | known cause. One rail under banks 1  | (Specification, section 9).    | worst node on the same   |
-|        | and 5 had no via stack across either |                                | rail under bank 5, which |
-|        | bank column, and R12's balance put   |                                | still has no stack       |
-|        | 137 uW of clock cells mid-span.      |                                | across the bank columns. |
-+--------+--------------------------------------+--------------------------------+--------------------------+
++--------+--------------------------------------+--------------------------------+--------------------------------------+
+| No.    | Weakness                             | Fix in version 1.3             | Result                               |
++========+======================================+================================+======================================+
+| RW-1   | ``clk`` skew at the slow corner      | The clock report scales the    | Not met. R18: 0.136 ns slow and      |
+|        | closed with 0.008 ns to spare        | extracted capacitance to the   | 0.132 ns fast, 0.014 and 0.018 ns    |
+|        | (0.142 ns against 0.15 ns).          | corner as sign-off does (R12:  | under the limit, against the 0.03 ns |
+|        |                                      | 0.123 ns, sign-off 0.1228),    | sought (``make clock-report``).      |
+|        |                                      | and the routed balance no      | Trials: a leaf for each cluster of   |
+|        |                                      | longer moves shared nets       | sinks took away the spread inside    |
+|        |                                      | (Specification, section 11.1). | groups (up to 0.043 ns in R18), but  |
+|        |                                      |                                | R20, R21 and R22 read 0.159, 0.144   |
+|        |                                      |                                | and 0.156 ns; none is kept.          |
++--------+--------------------------------------+--------------------------------+--------------------------------------+
+| RW-2   | The routed balance target rose each  | The edits of a round may move  | Partly. R18's targets 2.242, 2.273   |
+|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | and 2.276 ns: the second round still |
+|        | by bank 7's request branch, which    | most 0.010 ns (Specification,  | rose 0.031 ns. In R18 that came from |
+|        | pads on its shared net made later.   | section 11.1).                 | four pads taken out that repeated a  |
+|        |                                      |                                | long wire; in R22, from leaves sized |
+|        |                                      |                                | up on one long shared net (slew 0.165|
+|        |                                      |                                | to 0.275 ns). Rules against both, and|
+|        |                                      |                                | a round of sizes only on a kept      |
+|        |                                      |                                | target, did not stop it (R20 to R22).|
++--------+--------------------------------------+--------------------------------+--------------------------------------+
+| RW-3   | Bank 4's SRAM leaf hung on a tap     | A point inside a halo is moved | Closed: the tree log of R18 (section |
+|        | across bank 4 itself, since the pin  | out across its nearest edge    | 4 of ``runs/r14_r16_area_recovery.   |
+|        | inside the halo hid the macro.       | before the way round is        | rst``).                              |
+|        |                                      | counted.                       |                                      |
++--------+--------------------------------------+--------------------------------+--------------------------------------+
+| RW-4   | The ``VDD`` drop rose from 0.20% to  | The grid is built with halos   | Cause of the rise found; the rail's  |
+|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R18: drop  |
+|        | known cause. One rail under banks 1  | (Specification, section 9).    | 0.37%, worst node on the same rail   |
+|        | and 5 had no via stack across either |                                | under bank 5. Rebuilding the grid    |
+|        | bank column, and R12's balance put   |                                | showed that the halo is not the      |
+|        | 137 uW of clock cells mid-span.      |                                | cause: the SRAM grids of banks 1 and |
+|        |                                      |                                | 5 take the stacks off that rail, for |
+|        |                                      |                                | a reason not found.                  |
++--------+--------------------------------------+--------------------------------+--------------------------------------+

@@ -648,16 +648,31 @@ supply pins, and TopMetal2 is left to the chip. The static drop must stay within
 3% of the supply on each rail, measured from the supply pins with the activity of
 the sustained workload.
 
-The grid generator drops a via stack whose pad crosses a macro's halo. In
-runs R11 and R12 the Metal1 rail 0.46 um under the halo of banks 1 and 5
-lost every stack across both bank columns, so about 600 um of 0.44 um rail
-on each side was fed from its two ends only. In R12 the routed clock balance
-placed about 137 uW of clock cells in the middle of the west span, and the
-drop on ``VDD`` rose from 0.20% to 0.43%, with its worst node on that rail.
-The grid is therefore built with each bank's halo 1 um inside its 10 um
-keep-out, and every rail meets a stack at each TopMetal1 strap, 75.6 um
-apart. The straps keep their pitch on the smaller core of version 1.3, since
-75.6 um is 20 rows.
+In runs R11 and R12 the ``VDD`` rail at the top of the rows under banks 1
+and 5, 0.46 um below their keep-out, had no via stack across either bank
+column, so about 600 um of 0.44 um rail on each side was fed from its two
+ends only. In R12 the routed clock balance placed about 137 uW of clock
+cells in the middle of the west span, and the drop on ``VDD`` rose from
+0.20% to 0.43%, with its worst node on that rail. Version 1.3 builds the grid
+with each bank's halo 1 um inside its 10 um keep-out, on the reading that
+the generator drops a stack whose pad crosses a halo, but the rail (at
+y = 691.74 um on the version 1.3 outline) still has no stack across the bank
+columns. Rebuilding the grid of R18's floorplan database showed that the
+halo is not the cause: with the banks' halos at 0, 5 or 9 um, without the
+placement blockages, without ``-grid_over_boundary``, with the SRAM straps
+10 um further up, or without the SRAM straps or either of the SRAM grid's
+connections, the rail stays without stacks; without the SRAM grids, or
+with banks 1 and 5 taken out, it gets a stack at each TopMetal1 strap. The
+presence of the SRAM grids of banks 1 and 5 thus takes the stacks off the
+rail, and why the generator does so was not found. The halo setting is
+kept, since the grid of version 1.3 was built and signed off with it, and
+has no effect on that rail. Read on R18's floorplan database, one other
+rail of the bank columns has no stacks: the ``VSS`` rail at y = 189.00 um
+under bank 7, at the same distance from its keep-out, while the same rail
+under bank 3 has its stacks, as do the top rails of the rows under banks 0,
+2, 4 and 6. The drop stays well within its limit (R18: 0.37% on
+``VDD``, with its worst node on that rail under bank 5). The straps keep
+their pitch on the smaller core of version 1.3, since 75.6 um is 20 rows.
 
 10. Timing budgets
 ==================

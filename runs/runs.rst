@@ -78,6 +78,15 @@ is placed standard-cell area without fill.
 | R19  | 8       | timing ECO    | not run  |         | not run | 0        | not run | 615,644   | 56.0% of 2.113 mm2   |
 |      |         | (stopped)     |          |         |         |          |         | (GRT)     |                      |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R20  | 8       | sign-off      | not run  |         | not run | 0        | not run | 614,456   | 55.9% of 2.113 mm2   |
+|      |         | (stopped)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R21  | 8       | timing ECO    | not run  |         | not run | 0        | not run | 613,548   | 55.9% of 2.113 mm2   |
+|      |         | (stopped)     |          |         |         |          |         | (balance) |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R22  | 8       | GDS, sign-off | +0.126   | 0       | +0.065  | 0        | 0       | 614,396   | 55.9% of 2.113 mm2   |
+|      |         | (clock FAIL)  |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -107,6 +116,8 @@ The record of each run that decided something is in its own file:
 * ``r7_r10_closure.rst``: capacitance, the RTL change, setup margin, clock skew and antennas on the fixed outline, to the release run (R7 to R10).
 * ``r11_clock_balance.rst``: the clock balance on the routed database, its trials on R10's routed database, and run R11.
 * ``r12_macro_taps.rst``: the late SRAM clock leaf at the fast corner, the taps counted round the macros, and run R12.
+* ``r14_r16_area_recovery.rst``: area recovery and the outline of version 1.3, runs R14 to R19.
+* ``r20_r22_clock_balance.rst``: trials on the routed clock balance, the delay cells and the grid after version 1.3, runs R20 to R22.
 
 The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_signoff.txt``, those of R10's ``signoff run --release`` in
@@ -130,3 +141,13 @@ signoff`` from fresh clones at 8 threads, and R18 and R19 ``make signoff``
 from fresh clones at 7 threads side by side. R18, at commit 4a3b744, is the
 release run of version 1.3: SIGNOFF PASS with 29 checks, every project check
 passing, and ``signoff run --release`` on its database SIGNOFF PASS with 30.
+
+Runs R20 to R22 tried to take the ``clk`` skew margin, the routed balance's
+rising target and the delay cells further, and are described in
+``r20_r22_clock_balance.rst``. Each ran ``make signoff`` from a fresh clone at
+7 threads: R20 (commit 41ffc6a) and R21 (commit d9a9bbc, on a local branch
+off 41ffc6a) side by side, both stopped once their clock balance had been
+read, and R22 (commit 39caa33), whose sign-off run passed (29 checks) and
+whose own clock report failed (``clk`` skew 0.156 ns at slow). Their area is the cell area on the final
+database (R20) or after the routed balance (R21). None of their changes is
+kept (commit ec61136), and R18 stays the release of version 1.3.

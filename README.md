@@ -22,11 +22,20 @@ reason, gives the first rotation stage a clock gate for each bank column
 
 Open after version 1.3: `clk` skew at the slow corner has 0.014 ns to spare
 against its 0.15 ns limit, short of the 0.03 ns sought, and the routed
-balance's target still rises in its second round; the grid change meant to
-give the rail under banks 1 and 5 its via stacks across the bank columns
-did not reach it on the new outline (drop 0.37% on `VDD`); and about 197 of
-the 1,232 delay cells are estimated to be unneeded, most put in by the hold
-repair after the tree stage. The run record lists these.
+balance's target still rises in its second round; the `VDD` rail under banks
+1 and 5 still has no via stacks across the bank columns (drop 0.37% on
+`VDD`, limit 3%), which the SRAM grids cause for a reason not found, not the
+halo setting that version 1.3 changed for it; and about 197 of the 1,232
+delay cells are estimated to be unneeded. Trial runs R20 to R22 (commits
+41ffc6a and 39caa33) gave each sink cluster its own leaf, moved the register
+paths' hold repair to the routed ECO, changed the balance's pad removal and
+added a fourth round of sizes only. They ended at 0.144 to 0.159 ns of slow
+`clk` skew and 1,223 delay cells (R20), none better than R18, and commit
+ec61136 returns the flow to that of the release commit. Main after the
+release commit changes documents, the congestion map script and a comment
+in `flow/lib/grid.tcl` only, so `make signoff` on main rebuilds R18's
+results. The records are `runs/r14_r16_area_recovery.rst` and
+`runs/r20_r22_clock_balance.rst`.
 
 **Version 1.2, commit 9283599, stays signed off and rebuildable:** `make
 signoff` from a fresh clone of that commit ended SIGNOFF PASS with every
