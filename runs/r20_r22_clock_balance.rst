@@ -176,7 +176,8 @@ machine. Its sign-off run ended SIGNOFF PASS with 29 checks (setup +0.126 ns
 at slow, hold +0.065 ns, drop 0.41% on ``VDD``, 614,396 um2 of cells with
 1,244 delay cells), but ``make clock-report`` failed on the final database:
 ``clk`` skew 0.156 ns at the slow corner, over the 0.15 ns limit, so ``make
-signoff`` did not pass. Sign-off's own clock skew figure was 0.156 ns too
+signoff`` ended "failed: clock-report"; every other project check and
+self-test passed (``runs/r22_signoff.txt``). Sign-off's own clock skew figure was 0.156 ns too
 (R18: 0.139 ns).
 
 5. What the runs show

@@ -87,6 +87,9 @@ is placed standard-cell area without fill.
 | R22  | 8       | GDS, sign-off | +0.126   | 0       | +0.065  | 0        | 0       | 614,396   | 55.9% of 2.113 mm2   |
 |      |         | (clock FAIL)  |          |         |         |          |         |           |                      |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R23  | 8       | GDS, sign-off | +0.101   | 0       | +0.063  | 0        | 0       | 613,668   | 55.9% of 2.113 mm2   |
+|      |         | (R18 rebuilt) |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -151,3 +154,11 @@ read, and R22 (commit 39caa33), whose sign-off run passed (29 checks) and
 whose own clock report failed (``clk`` skew 0.156 ns at slow). Their area is the cell area on the final
 database (R20) or after the routed balance (R21). None of their changes is
 kept (commit ec61136), and R18 stays the release of version 1.3.
+
+Run R23 ran ``make signoff`` from a fresh clone of commit ec61136, whose flow
+differs from the release commit 4a3b744 only in a comment, with an empty
+``build/`` at 7 threads, beside R22. Every database from synthesis to
+``6_final.odb`` is byte for byte R18's, as are the final netlist and DEF;
+the SPEF differs in its date line only, and the GDS in its records' dates
+only. Its sign-off run ended "SIGNOFF PASS westbury_zdr: 29 passed" with R18's
+figures, and ``make signoff`` "all steps passed".

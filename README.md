@@ -33,8 +33,10 @@ added a fourth round of sizes only. They ended at 0.144 to 0.159 ns of slow
 `clk` skew and 1,223 delay cells (R20), none better than R18, and commit
 ec61136 returns the flow to that of the release commit. Main after the
 release commit changes documents, the congestion map script and a comment
-in `flow/lib/grid.tcl` only, so `make signoff` on main rebuilds R18's
-results. The records are `runs/r14_r16_area_recovery.rst` and
+in `flow/lib/grid.tcl` only. Run R23, `make signoff` from a fresh clone of
+commit ec61136 with an empty `build/` at 7 threads, rebuilt R18's databases
+byte for byte (SPEF and GDS but for their dates) and ended SIGNOFF PASS
+with every project check passing. The records are `runs/r14_r16_area_recovery.rst` and
 `runs/r20_r22_clock_balance.rst`.
 
 **Version 1.2, commit 9283599, stays signed off and rebuildable:** `make
