@@ -34,85 +34,8 @@ read_corner_spefs ${eco_input}_eco.spef $build_dir/${eco_name}_start
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# ----------------------------------------------------------------------------
-# Sink groups
-# ----------------------------------------------------------------------------
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
+source $::env(FLOW_DIR)/lib/clock_procs.tcl
 
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc is_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    set pin    [[$iterm getMTerm] getName]
-    expr {([$master isBlock] && $pin eq $::tree_macro_clock_pin)
-          || ([regexp $::register_pattern [$master getName]] && $pin eq "CLK")}
-}
-
-proc is_buffer {inst} {
-    regexp $::tree_buffer_pattern [[$inst getMaster] getName]
-}
-
-proc is_gate {inst} {
-    expr {[[$inst getMaster] getName] eq $::clock_gate_cell}
-}
-
-# The clock input of a buffer or a clock gate
-proc clock_input {inst} {
-    $inst findITerm [expr {[is_gate $inst] ? $::clock_gate_clock_pin : "A"}]
-}
-
-proc sta_pin {iterm} {
-    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Nets that drive clock sinks, with their clock and sink pins
-proc sink_groups {} {
-    set groups [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {![is_sink $iterm] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set pin    [sta_pin $iterm]
-            set clocks [get_property $pin clocks]
-            if {[llength $clocks] != 1} {
-                error "clock_eco: [[$inst getName]] has [llength $clocks] clocks"
-            }
-            set net [$iterm getNet]
-            if {![dict exists $groups $net]} {
-                dict set groups $net [dict create clock [get_name $clocks] pins {}]
-            }
-            dict with groups $net {
-                lappend pins $pin
-            }
-        }
-    }
-    return $groups
-}
 
 # Middle of the slow arrivals of a set of clock pins, their mean fast
 # arrival, the slowest slew at them, and the earliest and latest slow arrival
@@ -276,9 +199,7 @@ proc tree_nodes {clock} {
 # wires that the timer reads; a buffer put in or taken out would leave its
 # nets without them (on run R10's routed tree such trials read 0.06 to
 # 0.08 ns of wire delay as none, and did not get it back when undone).
-proc swap {inst master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-}
+# swap (clock_procs.tcl) makes such a change.
 
 # Sizes to try on a chain, one step slower or one step faster per cell
 proc candidate_edits {chain later} {
@@ -328,11 +249,6 @@ proc chain_slew {chain} {
         set slew [expr {max($slew, [get_property [sta_pin [output_of $inst]] slew_max_rise])}]
     }
     return $slew
-}
-
-# Input capacitance of a pin of a master, in pF
-proc pin_cap {master pin} {
-    get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance
 }
 
 # A load of the net above a chain other than the chain's own top, whose

@@ -196,6 +196,96 @@ proc downsize_with_slack {} {
         $kept $saved $reverted]
 }
 
+# ----------------------------------------------------------------------------
+# Delay cells that no hold path needs on the extracted wires
+# ----------------------------------------------------------------------------
+# Most delay cells are put in by the hold repair after the tree stage, on
+# placement parasitics and before the routed balance has moved the clock
+# arrivals. Run R18's census counted 197 of its 1,232 delay cells whose every
+# path kept +0.05 ns of hold at the slow and fast corner without them; moving
+# the register paths' repair to this ECO (run R20) did not lower the count,
+# since the ECO puts in whole cells of 0.2 to 0.55 ns for shortfalls of a few
+# picoseconds. The first round therefore takes out each data-path delay cell
+# whose worst hold path through it, at every corner of the ECO, keeps the
+# hold margin and eco_recover_guard after losing the cell's own delay on
+# that path. The cells are tried from the most slack down, each judged after
+# the ones taken out before it, so that a chain gives up only what its path
+# can spare. The nets joined are timed without a wire until the next round
+# extracts them, which reads them faster, the safe side for hold.
+proc delay_through {path_end name} {
+    set input  ""
+    set output ""
+    foreach point [get_property $path_end points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {$pin eq "$name/A"} {
+            set input [get_property $point arrival]
+        } elseif {$pin eq "$name/X"} {
+            set output [get_property $point arrival]
+        }
+    }
+    if {$input eq "" || $output eq ""} {
+        return ""
+    }
+    expr {$output - $input}
+}
+
+proc recover_delay_cells {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![regexp $::eco_recover_cells [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] eq "CLOCK"
+                || [$output getSigType] eq "CLOCK" || [llength [$output getBTerms]] > 0} {
+            continue
+        }
+        lappend rows [list [$inst getName] [get_property [sta::find_pin "[$inst getName]/X"] slack_min]]
+    }
+    set removed 0
+    set area    0.0
+    foreach row [lsort -real -decreasing -index 1 $rows] {
+        lassign $row name
+        set pin [sta::find_pin "$name/X"]
+        set spare 1e9
+        foreach corner $::stage_corners {
+            set ends [find_timing_paths -through $pin -path_delay min -scenes $corner]
+            if {[llength $ends] == 0} {
+                set spare -1e9
+                break
+            }
+            set end   [lindex $ends 0]
+            set delay [delay_through $end $name]
+            if {$delay eq ""} {
+                set spare -1e9
+                break
+            }
+            set spare [expr {min($spare, [get_property $end slack] - $delay)}]
+        }
+        if {$spare < $::eco_hold_margin + $::eco_recover_guard} {
+            continue
+        }
+        set inst   [$block findInst $name]
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts [format "Delay cells taken out, not needed for hold on extracted wires: %d of %d, %.0f um2" \
+        $removed [llength $rows] $area]
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -208,6 +298,9 @@ if {$::env(ECO_BUFFER_PORTS)} {
 }
 if {[info exists ::env(ECO_DOWNSIZE)] && $::env(ECO_DOWNSIZE)} {
     downsize_with_slack
+}
+if {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)} {
+    recover_delay_cells
 }
 # Setup is repaired by sizing and pin swaps only. The global routes that a
 # rebuffering move builds its tree from can be incomplete on a routed net

@@ -18,6 +18,12 @@ set eco_hold_margin   0.065
 set eco_downsize_skip {^sg13g2_(slgcp|lgcp|dlygate|tie|fill|antenna|sdf|df|dl)}
 set eco_downsize_load 0.85
 
+# The first round also takes out data-path delay cells whose worst hold path
+# keeps the hold margin and this guard without them, at every corner; the
+# guard allows for the joined nets' wires, which the round reads as none.
+set eco_recover_cells {^sg13g2_dlygate}
+set eco_recover_guard 0.030
+
 # Drivers are sized up on their extracted wires with a margin, since the
 # second round's routing moves a few wires again. The SRAM outputs' limit
 # binds at the typical corner, which the ECO loads as well.
@@ -73,3 +79,19 @@ set clock_eco_outside_weight 10.0
 set clock_eco_shared_shift 0.010
 # Largest subtree that the balance moves as a whole: a gate's branch
 set clock_eco_unit_sinks 500
+
+# Last round, sizes only (clock_trim.tcl): a spread counts no lower than the
+# goal; sinks within the band of either end of a spread count into the
+# tie-break by their distance into it, times the weight. A change must lower
+# the score by the gain, keep each spread within the cap or under its start,
+# aclk's mean arrival within the match of clk's (Specification 11.1 allows
+# 0.05 ns), and the slew at the sinks that it moves under the slew limit or
+# their slew before.
+set clock_trim_goal         0.100
+set clock_trim_max_slew     0.15
+set clock_trim_band         0.015
+set clock_trim_tail_weight  0.02
+set clock_trim_min_gain     0.0005
+set clock_trim_spread_cap   0.12
+set clock_trim_match        0.035
+set clock_trim_changes      60
