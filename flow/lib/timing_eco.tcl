@@ -211,7 +211,11 @@ proc downsize_with_slack {} {
 # that path. The cells are tried from the most slack down, each judged after
 # the ones taken out before it, so that a chain gives up only what its path
 # can spare. The nets joined are timed without a wire until the next round
-# extracts them, which reads them faster, the safe side for hold.
+# extracts them, which reads them faster, the safe side for hold. A cell
+# next to a port stays, so that every port keeps a cell of its own between
+# it and the logic, and so does one whose loads would take the driver above
+# the kit's fanout limit: run R24, which had neither rule, ended with a
+# flop driving 9 pins and two ports meeting logic directly.
 proc delay_through {path_end name} {
     set input  ""
     set output ""
@@ -239,7 +243,8 @@ proc recover_delay_cells {} {
         set input  [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
         if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] eq "CLOCK"
-                || [$output getSigType] eq "CLOCK" || [llength [$output getBTerms]] > 0} {
+                || [$output getSigType] eq "CLOCK" || [llength [$input getBTerms]] > 0
+                || [llength [$output getBTerms]] > 0} {
             continue
         }
         lappend rows [list [$inst getName] [get_property [sta::find_pin "[$inst getName]/X"] slack_min]]
@@ -270,6 +275,10 @@ proc recover_delay_cells {} {
         set inst   [$block findInst $name]
         set input  [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
+        # Loads after: the input net's less this cell, and the output net's
+        if {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1 > $::eco_recover_fanout} {
+            continue
+        }
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         foreach iterm [$output getITerms] {

@@ -21,8 +21,11 @@ set eco_downsize_load 0.85
 # The first round also takes out data-path delay cells whose worst hold path
 # keeps the hold margin and this guard without them, at every corner; the
 # guard allows for the joined nets' wires, which the round reads as none.
+# A cell stays where its loads would take the driver over the Liberty's
+# fanout limit of 8.
 set eco_recover_cells {^sg13g2_dlygate}
 set eco_recover_guard 0.030
+set eco_recover_fanout 8
 
 # Drivers are sized up on their extracted wires with a margin, since the
 # second round's routing moves a few wires again. The SRAM outputs' limit
