@@ -80,9 +80,6 @@ set clock_eco_outside_weight 10.0
 # the SRAM leaves of banks 6 and 7 left bank 7's request gate, which hangs on
 # the same net, 0.04 ns later once routed, and it set the next round's target.
 set clock_eco_shared_shift 0.010
-# A placed pad whose input slew exceeds its output slew by more than this
-# at the start of a round repeats a wire, and stays
-set clock_eco_repeater_slew 0.05
 # Largest subtree that the balance moves as a whole: a gate's branch
 set clock_eco_unit_sinks 500
 
