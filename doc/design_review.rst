@@ -146,8 +146,8 @@ Later work that changes the architecture gets the same review.
 Each finding was covered as below in run R10, the release run of version
 1.0 made by ``make signoff`` from a fresh clone (Run record, runs R7 to
 R10). Run R11, the release run of version 1.1, run R12, which signed
-off version 1.2, and run R18, the release run of version 1.3, ran the same
-checks with the same verdicts (Run record, runs R11, R12 and R14 to R19),
+off version 1.2, and runs R18 and R25, the release runs of version 1.3, ran
+the same checks with the same verdicts (Run record, runs R11, R12 and R14 to R19),
 except where a row says otherwise.
 
 +--------+--------------------------------------------------------------------+
@@ -182,8 +182,8 @@ except where a row says otherwise.
 | DR-8   | Sign-off hold slack is positive in both modes at the slow, typical |
 |        | and fast corners (the README gives the figures).                   |
 +--------+--------------------------------------------------------------------+
-| DR-9   | Utilization is 55.9% of a 1,780.32 by 1,186.92 um core at 1.5:1    |
-|        | in R18 (``make utilization-report``), the outline of version 1.3   |
+| DR-9   | Utilization is 55.8% of a 1,780.32 by 1,186.92 um core at 1.5:1    |
+|        | in R25 (``make utilization-report``), the outline of version 1.3   |
 |        | (Specification 8.1), inside the locked die area (sign-off          |
 |        | ``goals``). Version 1.2 had 56.2% of 1,825.92 by 1,217.16 um.      |
 +--------+--------------------------------------------------------------------+
@@ -242,38 +242,38 @@ The runs also found the faults below, fixed as shown.
 The plan for version 1.3, which takes back standard-cell area and moves the
 block to a smaller outline (Specification, section 8.1), was reviewed before
 the runs. Its findings are listed below with their fix and the run that
-covers each. Run R18 is the release run of version 1.3.
+covers each. Run R25 is the release run of version 1.3; R18 was its first.
 
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | No.    | Failing case                         | Severity  | Fix                            | Covered by               |
 +========+======================================+===========+================================+==========================+
 | AR-1   | Hold judged only at the fast corner  | high      | Hold is met at every corner in | Sign-off ``slack`` of    |
-|        | keeps one delay cell where the SRAM  |           | both modes, with at least      | R18: ``func`` +0.069 ns  |
-|        | inputs need two: they hold for 0.85  |           | +0.05 ns at the slow and the   | slow, +0.063 ns fast;    |
-|        | to 1.11 ns at the slow corner and    |           | fast corner.                   | ``shift`` +0.242 and     |
+|        | keeps one delay cell where the SRAM  |           | both modes, with at least      | R25: ``func`` +0.074 ns  |
+|        | inputs need two: they hold for 0.85  |           | +0.05 ns at the slow and the   | slow, +0.065 ns fast;    |
+|        | to 1.11 ns at the slow corner and    |           | fast corner.                   | ``shift`` +0.262 and     |
 |        | 0.34 to 0.42 ns at fast, so slow     |           |                                | +0.066 ns.               |
 |        | hold would end 0.1 to 0.4 ns short.  |           |                                |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | AR-2   | A clock offset at the SRAMs in place | medium    | The address and data paths     | Sign-off hold at the     |
-|        | of delay cells needs about 0.5 ns    |           | keep about two delay cells     | slow corner of R18       |
-|        | for each cell dropped, three times   |           | each (Specification, section   | (+0.069 ns) with 980     |
+|        | of delay cells needs about 0.5 ns    |           | keep about two delay cells     | slow corner of R25       |
+|        | for each cell dropped, three times   |           | each (Specification, section   | (+0.074 ns) with 938     |
 |        | the 0.15 ns skew limit.              |           | 10.5). Only the other cells    | cells on those paths;    |
-|        |                                      |           | are candidates.                | clock report of R18.     |
+|        |                                      |           | are candidates.                | clock report of R25.     |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | AR-3   | The 1.24 capacitance factor is the   | medium    | The factor and the 15% margins | Electrical report of     |
 |        | ratio of extracted to global-route   |           | are judged on a routed trial's | R14's routed database (5 |
 |        | capacitance, so at global route a    |           | extraction (Specification,     | pins over at slow, 1 at  |
 |        | repair without it passes by          |           | section 11.2).                 | typical, 0 at fast), and |
 |        | construction. Routed, the nets then  |           |                                | sign-off ``electrical``  |
-|        | read about 24% over (R6, with        |           |                                | of R18: 0 pins over at   |
+|        | read about 24% over (R6, with        |           |                                | of R25: 0 pins over at   |
 |        | neither, had 17 pins over at slow).  |           |                                | every corner.            |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | AR-4   | Downsizing after routing had no      | medium    | Data-path cells only, with the | Sign-off ``electrical``  |
-|        | electrical or clock guard. A smaller |           | extracted load under 85% of    | of R18 (0 over, worst    |
-|        | cell has a lower capacitance limit,  |           | the smaller cell's limit and   | load 259.5 of 300 fF),   |
+|        | electrical or clock guard. A smaller |           | extracted load under 85% of    | of R25 (0 over, worst    |
+|        | cell has a lower capacitance limit,  |           | the smaller cell's limit and   | load 254.2 of 300 fF),   |
 |        | and the tree's sizes are the routed  |           | every slew within its limit at | 68 cells put back by the |
 |        | balance's steps.                     |           | each corner (Specification,    | guard, and the clock     |
-|        |                                      |           | section 11.3).                 | report of R18.           |
+|        |                                      |           | section 11.3).                 | report of R25.           |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 
 The review also worked the outline arithmetic, the lane region (567 um
@@ -282,32 +282,38 @@ at the kit's fanout of 8, the 64 fF limit at the SRAM outputs, IR drop,
 insertion delay and the 30-cycle latency, and found no fault in them.
 
 Run R12 left the weaknesses below. The table gives the fix made in version
-1.3, what its release run R18 showed, and what the later trials R20 to R22
-showed (``runs/r20_r22_clock_balance.rst``). Three of the four are not
-closed; the cause of R12's drop was found, as the review asked.
+1.3 and what its release run R25 showed (``runs/r24_r26_clock_trim.rst``),
+after its first release run R18 and the trials R20 to R22
+(``runs/r20_r22_clock_balance.rst``). RW-1 and RW-3 are closed; the causes
+of RW-2 and of R12's drop were found, and neither is removed in the release.
 
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
 | No.    | Weakness                             | Fix in version 1.3             | Result                               |
 +========+======================================+================================+======================================+
-| RW-1   | ``clk`` skew at the slow corner      | The clock report scales the    | Not met. R18: 0.136 ns slow and      |
-|        | closed with 0.008 ns to spare        | extracted capacitance to the   | 0.132 ns fast, 0.014 and 0.018 ns    |
-|        | (0.142 ns against 0.15 ns).          | corner as sign-off does (R12:  | under the limit, against the 0.03 ns |
-|        |                                      | 0.123 ns, sign-off 0.1228),    | sought (``make clock-report``).      |
-|        |                                      | and the routed balance no      | Trials: a leaf for each cluster of   |
-|        |                                      | longer moves shared nets       | sinks took away the spread inside    |
-|        |                                      | (Specification, section 11.1). | groups (up to 0.043 ns in R18), but  |
-|        |                                      |                                | R20, R21 and R22 read 0.159, 0.144   |
-|        |                                      |                                | and 0.156 ns; none is kept.          |
+| RW-1   | ``clk`` skew at the slow corner      | A last round of the routed     | Met in R25: 0.119 ns slow and 0.101  |
+|        | closed with 0.008 ns to spare        | balance changes sizes only,    | ns fast, 0.031 and 0.049 ns under    |
+|        | (0.142 ns against 0.15 ns).          | judged by the timer on the     | the limit (``make clock-report``;    |
+|        |                                      | extracted wires against each   | R18: 0.136 and 0.132 ns). The round  |
+|        |                                      | clock's whole spread at both   | left 0.109 and 0.102 ns, and the     |
+|        |                                      | corners (Specification,        | timing ECO after it moved the slow   |
+|        |                                      | section 11.1). The clock       | spread by 0.010 ns; the margin is    |
+|        |                                      | report scales the extracted    | 0.001 ns over the 0.03 ns sought.    |
+|        |                                      | capacitance to the corner.     |                                      |
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
-| RW-2   | The routed balance target rose each  | The edits of a round may move  | Partly. R18's targets 2.242, 2.273   |
-|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | and 2.276 ns: the second round still |
-|        | by bank 7's request branch, which    | most 0.010 ns (Specification,  | rose 0.031 ns. In R18 that came from |
-|        | pads on its shared net made later.   | section 11.1).                 | four pads taken out that repeated a  |
-|        |                                      |                                | long wire; in R22, from leaves sized |
-|        |                                      |                                | up on one long shared net (slew 0.165|
-|        |                                      |                                | to 0.275 ns). Rules against both, and|
-|        |                                      |                                | a round of sizes only on a kept      |
-|        |                                      |                                | target, did not stop it (R20 to R22).|
+| RW-2   | The routed balance target rose each  | The edits of a round may move  | Not removed in the release. R25's    |
+|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | targets are R18's, 2.242, 2.273 and  |
+|        | by bank 7's request branch, which    | most 0.010 ns (Specification,  | 2.276 ns. Cause found: the first     |
+|        | pads on its shared net made later.   | section 11.1).                 | round takes out four pads that       |
+|        |                                      |                                | repeat a long wire, and bank 4's     |
+|        |                                      |                                | request branch comes out 0.085 ns    |
+|        |                                      |                                | late. R26 kept such pads: targets    |
+|        |                                      |                                | 2.242, 2.255 and 2.255 ns, but its   |
+|        |                                      |                                | final slow skew read 0.121 ns, so    |
+|        |                                      |                                | the rule is not in the flow. A       |
+|        |                                      |                                | target kept from the first round     |
+|        |                                      |                                | left 69 groups early (trial T5),     |
+|        |                                      |                                | since a pad (0.11 ns) is wider than  |
+|        |                                      |                                | the window (0.07 ns).                |
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
 | RW-3   | Bank 4's SRAM leaf hung on a tap     | A point inside a halo is moved | Closed: the tree log of R18 (section |
 |        | across bank 4 itself, since the pin  | out across its nearest edge    | 4 of ``runs/r14_r16_area_recovery.   |
@@ -315,7 +321,7 @@ closed; the cause of R12's drop was found, as the review asked.
 |        |                                      | counted.                       |                                      |
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
 | RW-4   | The ``VDD`` drop rose from 0.20% to  | The grid is built with halos   | Cause of the rise found; the rail's  |
-|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R18: drop  |
+|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R25: drop  |
 |        | known cause. One rail under banks 1  | (Specification, section 9).    | 0.37%, worst node on the same rail   |
 |        | and 5 had no via stack across either |                                | under bank 5. Rebuilding the grid    |
 |        | bank column, and R12's balance put   |                                | showed that the halo is not the      |

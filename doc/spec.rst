@@ -880,6 +880,72 @@ banks 6 and 7 made bank 7's request branch, which hangs on the same net,
 (2.335, 2.381 and 2.409 ns). Only the nets whose pins changed are routed
 again.
 
+The target still rises from round to round: in run R25, 2.242, 2.273 and
+2.276 ns over the three rounds, as in R18, whose rounds R25 repeats byte
+for byte. Two causes were found (``runs/r24_r26_clock_trim.rst``):
+
+* The first round takes out pads that repeat a long wire. Their input slew
+  is well over their output slew, and taken out, their load inherits the
+  wire's slow edge, which the removal's model does not see. In R18 and R25
+  the first round took out four such pads (input slew 0.13 to 0.14 ns,
+  output 0.03 to 0.04 ns), bank 4's request branch came out at 2.304 ns
+  where 2.219 ns was foretold, and the second round's target rose by
+  0.031 ns. Run R26 kept every placed pad whose input slew exceeded its
+  output slew by more than 0.05 ns at the start of a round, found once
+  before the round's first edit (run R20 judged such a rule at each trial,
+  after earlier edits had sharpened those edges, and three went through).
+  Its targets were 2.242, 2.255 and 2.255 ns. Its final ``clk`` skew at
+  the slow corner read 0.121 ns against R25's 0.119 ns, so the rule is not
+  in the flow.
+* The target cannot be held at the first round's. A pad delays a part by
+  about 0.11 ns at the slow corner, more than the window is wide
+  (0.07 ns), so a part that is early by less than about 0.04 ns can take a
+  pad only once the target has moved up. In a trial on R18's first-round
+  database whose second and third rounds kept the first round's target, 69
+  sink groups were left up to 0.05 ns early and the slow spread ended at
+  0.154 ns, against R18's 0.145 ns (trial T5).
+
+What the three rounds leave is taken out by a fourth round that has no
+target.
+
+The fourth round (``flow/lib/clock_trim.tcl``) changes sizes only. A change
+of size keeps each net's pins, so the timer reads it on the extracted wires
+around the cell, and the round judges each change by every sink whose
+arrival it moves, at both corners, siblings on shared nets included: all
+sinks below the cell that drives the changed cell's input. Its candidates
+are the buffers above the sinks within 0.015 ns of either end of a clock's
+spread at either corner, below any node that serves more than 500 clock
+pins, and the other buffers on their input nets, each one size up or down
+(the leaf sizes for a buffer that drives sinks, the chain sizes otherwise).
+The change that lowers the score most is kept, and the ends are found
+again. The score adds the spread of ``clk`` at the slow and at the fast
+corner, and a tenth of ``aclk``'s, each counted no lower than 0.10 ns, so
+that a corner already under 0.10 ns is not traded for more, and, for a
+spread over 0.10 ns, a tie-break of 0.02 times how far the sinks within
+0.015 ns of either end lie into that band, since an end moves only once
+every sink at it has moved. A change is refused if it widens a spread of
+``clk`` that is over 0.10 ns or lifts it over 0.10 ns, takes ``aclk``'s
+spread over its start and 0.12 ns, takes ``aclk``'s mean arrival more than
+0.035 ns from ``clk``'s, or raises the slew at the sinks it moves above
+0.15 ns or above their slew before. The round stops when no change lowers
+the score by 0.0005 or after 60 changes. On R18's third-round database it
+made 16 changes and foretold a ``clk`` spread of 0.109 ns at slow and
+0.100 ns at fast, and the routed and extracted database read 0.109 and
+0.102 ns (``scripts/clock_report.tcl``), against 0.136 and 0.132 ns before
+it; release run R25 made the same 16 changes. Without the 0.10 ns floor the
+fast spread fell to 0.107 ns and the slow one only to 0.124 ns, and a
+tie-break that could widen a spread took the slow spread from 0.112 back to
+0.118 ns, since an end that moves out leaves the sinks behind it out of the
+band.
+
+The timing ECO after the balance (section 11.3) moves the spread again: in
+R25 the slow ``clk`` spread went from 0.109 ns after the last round to
+0.119 ns on the final database, and the fast one from 0.102 to 0.101 ns.
+Its legalizing moves cells on clock nets (57 in run R24b, 19 of them tree
+buffers and pads), and its routing changes the wires around the trees; a
+trial that held every cell on a clock net in place failed the placement
+check, and no remedy is in the flow.
+
 On run R10's routed database the first versions of this stage showed what
 it must not do. Trials that put a buffer in and took it out again left the
 net without its extracted wire (0.06 to 0.08 ns read as none), so every
@@ -985,7 +1051,31 @@ load is under 85% of its own capacitance limit, which is lower than the
 larger cell's, and every slew on its net is within its limit, at each of the
 slow, typical and fast corners. Otherwise it is put back. Most data-path
 cells are already the smallest of their kind, so the gain is small
-(96 cells and 426 um2 in run R18, with 68 put back by the guard). Hold is repaired last with 0.065 ns of margin,
+(96 cells and 426 um2 in run R18, with 68 put back by the guard).
+
+Most delay cells are put in by the hold repair after the tree stage, on
+placement parasitics and before the routed balance has moved the clock
+arrivals. Run R18's census counted 197 of its 1,232 delay cells whose every
+path kept +0.05 ns of hold at the slow and fast corner without them (160 of
+them from the tree stage); moving the register paths' repair from the tree
+stage to this ECO (run R20) did not lower the count, because the ECO puts in
+whole cells of 0.2 to 0.55 ns for shortfalls of a few picoseconds. The
+first round therefore takes out each data-path delay cell (not on a clock
+net, not at a port) whose worst hold path through it, found at each of the
+slow, typical and fast corners, keeps the 0.065 ns hold margin and 0.03 ns
+more once the cell's own delay on that path is taken off. The cells are
+tried from the most hold slack down, each on the timing left by those taken
+out before it, so that a chain gives up only what its path can spare. The
+nets joined are timed without a wire until the second round extracts them,
+which reads their paths faster, the safe side for hold, and the 0.03 ns
+allows for their wires' effect on setup and for the routing. A cell next
+to a port stays, so that every port keeps a cell of its own between it and
+the logic, and so does one whose loads would take its driver over the
+kit's fanout limit of 8. In run R25 the round took out 67 of 1,075 such
+cells (1,094 um2); the final database has 1,143 delay cells against R18's
+1,232.
+
+Hold is repaired last with 0.065 ns of margin,
 the 0.05 ns target and a little more. At 0.08 ns the repair met shortfalls
 of a few picoseconds with whole delay cells, which add 0.55 ns at the slow
 corner. Global route repairs setup only and leaves hold to this stage.

@@ -90,6 +90,16 @@ is placed standard-cell area without fill.
 | R23  | 8       | GDS, sign-off | +0.101   | 0       | +0.063  | 0        | 0       | 613,668   | 55.9% of 2.113 mm2   |
 |      |         | (R18 rebuilt) |          |         |         |          |         |           |                      |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R24  | 8       | GDS, sign-off | +0.090   | 0       | +0.065  | 0        | 0       | 612,275   | 55.8% of 2.113 mm2   |
+|      |         | (elec. FAIL)  |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R24b | 8       | GDS, sign-off | +0.087   | 0       | +0.065  | 0        | 0       | 612,295   | 55.8% of 2.113 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R25  | 8       | GDS, sign-off | +0.087   | 0       | +0.065  | 0        | 0       | 612,295   | 55.8% of 2.113 mm2   |
+|      |         | (release)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R26  | 8       | GDS, sign-off | +0.096   | 0       | +0.057  | 0        | 0       | 612,995   | 55.8% of 2.113 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -121,6 +131,7 @@ The record of each run that decided something is in its own file:
 * ``r12_macro_taps.rst``: the late SRAM clock leaf at the fast corner, the taps counted round the macros, and run R12.
 * ``r14_r16_area_recovery.rst``: area recovery and the outline of version 1.3, runs R14 to R19.
 * ``r20_r22_clock_balance.rst``: trials on the routed clock balance, the delay cells and the grid after version 1.3, runs R20 to R22.
+* ``r24_r26_clock_trim.rst``: the last clock round of sizes only, the delay cells taken out in the ECO, pads that repeat a wire, runs R24 to R26 and the re-release of version 1.3.
 
 The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_signoff.txt``, those of R10's ``signoff run --release`` in
@@ -162,3 +173,21 @@ differs from the release commit 4a3b744 only in a comment, with an empty
 the SPEF differs in its date line only, and the GDS in its records' dates
 only. Its sign-off run ended "SIGNOFF PASS westbury_zdr: 29 passed" with R18's
 figures, and ``make signoff`` "all steps passed".
+
+Runs R24 to R26 add a last round of sizes only to the routed clock balance
+and the ECO's recovery of delay cells, and are described in
+``r24_r26_clock_trim.rst``. R24 (commit 47e0761) and R24b (commit 7ccd676)
+ran ``make signoff`` in clones outside the project folder, so the locked
+limits were not compared, in build folders that held R18's databases up to
+the third clock round and a trial's last round, at 7 and 4 threads. R24's
+sign-off failed ``electrical`` (a fanout of 9 and two ports without a cell
+of their own after delay cells were taken out), which commit 7ccd676 mends;
+R24b passed (28 checks). R25 ran ``make signoff`` from a fresh clone of
+commit 7ccd676 with an empty ``build/`` at 7 threads: SIGNOFF PASS with 29
+checks, every project check passing, and ``signoff run --release`` on its
+database SIGNOFF PASS with 30. It is the release run of version 1.3 in
+place of R18. R26 ran ``make signoff`` from a fresh clone of commit ee1dff3,
+which keeps the pads that repeat a wire in the balance's rounds, with an
+empty ``build/`` at 7 threads beside R25: SIGNOFF PASS with 29 checks, but
+its ``clk`` skew at slow (0.121 ns) left less margin than R25's (0.119 ns),
+and commit e031984 takes that rule out again.
