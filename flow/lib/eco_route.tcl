@@ -25,6 +25,27 @@ proc net_pins {} {
 # incrementally beforehand.
 proc route_changed_nets {before drc_report antenna_report} {
     set block [ord::get_db_block]
+
+    # The tree builder gives its nets non-default rules (double width and
+    # spacing). Read back from a routed database, their wires break those
+    # rules' spacing next to the Metal1 rails at a few hundred places (322 in
+    # a detailed route with nothing changed, on a trial database of the
+    # version 1.3 flow), so every detailed route ripped up and rerouted clock
+    # nets whose pins had not changed, and moved sink arrivals by up to
+    # 0.009 ns. The rules are taken off before the first routing after the
+    # tree: the wires keep their width, and a net that an edit routes again
+    # gets the default rule.
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr released
+        }
+    }
+    if {$released > 0} {
+        puts "Non-default rules taken off routed nets: $released"
+    }
+
     set rerouted 0
     dict for {name terms} [net_pins] {
         if {[dict exists $before $name] && [dict get $before $name] eq $terms} {

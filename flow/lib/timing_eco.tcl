@@ -35,6 +35,13 @@ source $::env(FLOW_DIR)/lib/eco_route.tcl
 remove_fillers
 set before [net_pins]
 
+# Each placed cell's master before the edits: a cell that keeps its master
+# is held where it is while the round's new and resized cells are legalized.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # ----------------------------------------------------------------------------
 # Loads and slews over their limit on the extracted wires
 # ----------------------------------------------------------------------------
@@ -316,7 +323,66 @@ if {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)} {
 # (RSZ-0074 on a logic net in run R16's second round).
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move. Legalizing with every cell free moved 57
+# cells on clock nets in run R24b's first round, 19 of them tree buffers and
+# pads, whose rerouted wires move the sinks' arrivals. A cell that keeps its
+# master is LOCKED through detailed_placement and PLACED again after it.
+# A fixed cell (a bank or port register) that the round sized up grows in
+# place, so its neighbours under the new outline are left free to make room.
+proc resized {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::masters_before $name]
+        || [dict get $::masters_before $name] ne [[$inst getMaster] getName]}]
+}
+set grown {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [resized $inst]} {
+        set box [$inst getBBox]
+        lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc under_grown {inst} {
+    set box [$inst getBBox]
+    foreach outline $::grown {
+        lassign $outline x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+set held {}
+set moving [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {![resized $inst] && ![under_grown $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    } else {
+        dict set moving $name [$inst getLocation]
+    }
+}
+puts "Cells held in place through legalizing: [llength $held]; new, resized or under a grown fixed cell: [dict size $moving]; fixed cells grown: [llength $grown]"
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set farthest 0.0
+set farthest_name ""
+dict for {name location} $moving {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name $name
+    }
+}
+puts [format "Largest move of a new or resized cell: %.2f um (%s)" $farthest $farthest_name]
 global_route -end_incremental
 
 route_changed_nets $before $build_dir/${eco_name}_drc.rpt $build_dir/${eco_name}_antenna.rpt
