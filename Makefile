@@ -73,7 +73,9 @@ ECO_FILES        := $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl $
                     $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
 ECO_INPUTS       := $(BUILD_DIR)/5_2_clock4.odb $(ECO_FILES)
 ECO2_INPUTS      := $(BUILD_DIR)/5_3_eco.odb $(ECO_FILES)
-FINISH_INPUTS    := $(BUILD_DIR)/5_4_eco.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/finish.tcl \
+TRIM_INPUTS      := $(BUILD_DIR)/5_4_eco.odb $(CLOCK_ECO_FILES)
+ECO3_INPUTS      := $(BUILD_DIR)/5_5_trim.odb $(ECO_FILES)
+FINISH_INPUTS    := $(BUILD_DIR)/5_6_eco.odb $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/finish.tcl \
                     $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
 
 $(STAMP_DIR)/synth: FORCE
@@ -115,7 +117,13 @@ $(STAMP_DIR)/eco: $(BUILD_DIR)/5_2_clock4.odb FORCE
 $(STAMP_DIR)/eco2: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(ECO2_INPUTS))
 
-$(STAMP_DIR)/finish: $(BUILD_DIR)/5_4_eco.odb FORCE
+$(STAMP_DIR)/trim: $(BUILD_DIR)/5_4_eco.odb FORCE
+	$(call stamp,$(TRIM_INPUTS))
+
+$(STAMP_DIR)/eco3: $(BUILD_DIR)/5_5_trim.odb FORCE
+	$(call stamp,$(ECO3_INPUTS))
+
+$(STAMP_DIR)/finish: $(BUILD_DIR)/5_6_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 FORCE:
@@ -146,8 +154,10 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route
 
 # The clock balance on extracted arrivals (Specification 11.1) in three
 # rounds and a last round of sizes only on the whole spread, then the timing
-# ECO in two. Each round sees the parasitics of the nets that the round
-# before routed again, which it could only estimate.
+# ECO in two rounds, the round of sizes only again on what the ECO's routing
+# moved, and a third ECO round for what that round moved. Each round sees the
+# parasitics of the nets that the round before routed again, which it could
+# only estimate.
 $(BUILD_DIR)/5_2_clock1.odb: $(STAMP_DIR)/clock1
 	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock1_extract.log $(FLOW_DIR)/lib/extract.tcl
@@ -184,6 +194,18 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2
 	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_BUFFER_PORTS=0 ECO_DOWNSIZE=0 ECO_RECOVER=0 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_4_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
+$(BUILD_DIR)/5_5_trim.odb: $(STAMP_DIR)/trim
+	EXTRACT_DB=$(BUILD_DIR)/5_4_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_4_eco_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_5_trim_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_trim \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_5_trim.log $(FLOW_DIR)/lib/clock_trim.tcl
+
+$(BUILD_DIR)/5_6_eco.odb: $(STAMP_DIR)/eco3
+	EXTRACT_DB=$(BUILD_DIR)/5_5_trim.odb EXTRACT_SPEF=$(BUILD_DIR)/5_5_trim_eco.spef \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_6_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
+	ECO_INPUT=5_5_trim ECO_OUTPUT=5_6_eco ECO_BUFFER_PORTS=0 ECO_DOWNSIZE=0 ECO_RECOVER=0 \
+	    $(OPENROAD) -log $(BUILD_DIR)/5_6_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
+
 # The final netlist, DEF and SPEF come with the final database
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish
 	$(OPENROAD) -log $(BUILD_DIR)/6_final.log $(FLOW_DIR)/lib/finish.tcl
@@ -219,7 +241,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 global-route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 clock-eco: $(BUILD_DIR)/5_2_clock4.odb
-eco: $(BUILD_DIR)/5_4_eco.odb
+eco: $(BUILD_DIR)/5_6_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 

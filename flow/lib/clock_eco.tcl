@@ -221,7 +221,8 @@ proc candidate_edits {chain later} {
             lappend edits [list swap $inst [lindex $sizes $next]]
         }
         # A pad that drives one cell may be taken out
-        if {!$later && $inst ne $leaf && [regexp {_balance_pad_[0-9]+$} [$inst getName]]} {
+        if {!$later && $inst ne $leaf && [regexp {_balance_pad_[0-9]+$} [$inst getName]]
+                && ![dict exists $::repeaters $inst]} {
             lappend edits [list remove $inst ""]
         }
     }
@@ -522,6 +523,26 @@ global_route -start_incremental
 # clk's sink groups share. Both clocks then take as their target that
 # arrival or the latest group less the window, whichever is later, so that
 # aclk and clk keep one insertion delay, and every part is brought onto it.
+# Pads that repeat a long wire stay: their input slew is well over their
+# output slew, and taken out, their load would inherit the wire's slow edge,
+# which the removal's model (the delay from the pad's input to its load's)
+# does not see. In run R18 the first round took out four such pads (input
+# slew 0.13 to 0.14 ns, output 0.03 to 0.04 ns), and bank 4's request branch
+# came out at 2.304 ns where 2.219 ns was foretold, which set the second
+# round's target 0.031 ns higher. They are found once, before any edit of the
+# round: judged at each trial, after earlier edits had sharpened their input
+# edge, such a rule let three through in run R20.
+set ::repeaters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {_balance_pad_[0-9]+$} [$inst getName]] && [is_buffer $inst]} {
+        set input_slew  [get_property [sta_pin [$inst findITerm A]] slew_max_rise]
+        set output_slew [get_property [sta_pin [output_of $inst]] slew_max_rise]
+        if {$input_slew - $output_slew > $clock_eco_repeater_slew} {
+            dict set ::repeaters $inst 1
+        }
+    }
+}
+puts "Pads that repeat a wire, kept: [dict size $::repeaters]"
 measure_pads
 dict for {master delay} $::pad_delay {
     puts [format "Pad %s: %.3f ns slow, %.3f ns fast (%d placed)" $master {*}$delay]

@@ -6,10 +6,13 @@
 # come out a few hundredths of a nanosecond off their model once routed and
 # extracted, mostly where a pad or a larger cell changes the load of a long
 # shared clock net, and the errors of the last round stay (runs R18 to R22).
-# This round changes sizes only. A change of size keeps each net's pins, so
-# the timer reads it on the extracted wires around it, and it is judged by
-# what it does to every sink of the clock, siblings on shared nets included:
-# the score is the spread of each clock's arrivals at the slow and the fast
+# It runs after the third round, and again after the first two rounds of the
+# timing ECO, whose edits and routing moved the spread by up to 0.015 ns
+# (runs R25 and R26, trial T13); a third ECO round mends what the second
+# run moves (Makefile). This round changes sizes only. A change of size
+# keeps each net's pins, so the timer reads it on the extracted wires around
+# it, and it is judged by what it does to every sink of the clock, siblings
+# on shared nets included: the score is the spread of each clock's arrivals at the slow and the fast
 # corner, which is what Specification 11.1 limits, with the sinks near the
 # ends of the spread as a tie-break. The ends are found again after each
 # change.
@@ -121,10 +124,14 @@ proc spread_of {clock corner} {
 
 # The score adds each clock's spread at both corners, the clock whose
 # spread is widest counting in full and the others by a tenth. A spread
-# counts no lower than clock_trim_goal, so that once one corner is under
-# it, the other is not traded for it: in a trial on run R18's third round
-# without that floor, the fast spread fell from 0.132 to 0.107 ns and the
-# slow one only from 0.136 to 0.124 ns. The tie-break, for a spread over the
+# counts no lower than the corner's clock_trim_goal, so that once one corner
+# is under it, the other is not traded for it: in a trial on run R18's third
+# round without that floor, the fast spread fell from 0.132 to 0.107 ns and
+# the slow one only from 0.136 to 0.124 ns. With 0.10 ns at both corners,
+# the round stopped at 0.122 ns slow and 0.097 ns fast on the third round
+# of trial T13, since every change left that lowered the slow spread lifted
+# the fast one over 0.10 ns; with the fast goal at 0.12 ns it foretold 0.107
+# and 0.116 ns (trial T14). The tie-break, for a spread over the
 # goal, counts how far the sinks within clock_trim_band of either end lie
 # into that band, since an end moves only once every sink at it has moved.
 # A change is refused if it widens a spread of clk that is over the goal, or
@@ -144,7 +151,7 @@ proc score {} {
             dict set means $clock $corner $mean
             set weight [expr {$clock eq $::tree_reference_clock ? 1.0 : 0.1}]
             set tail 0.0
-            if {$high - $low > $::clock_trim_goal} {
+            if {$high - $low > [dict get $::clock_trim_goal $corner]} {
                 set top    [expr {$high - $::clock_trim_band}]
                 set bottom [expr {$low + $::clock_trim_band}]
                 foreach pin [dict get $::clock_pins $clock] {
@@ -156,7 +163,7 @@ proc score {} {
                     }
                 }
             }
-            set total [expr {$total + $weight * (max($high - $low, $::clock_trim_goal)
+            set total [expr {$total + $weight * (max($high - $low, [dict get $::clock_trim_goal $corner])
                                                  + $::clock_trim_tail_weight * $tail)}]
         }
     }
@@ -167,12 +174,12 @@ proc acceptable {spreads means} {
     foreach clock $::tree_clocks {
         foreach corner {slow fast} {
             set spread [dict get $spreads $clock $corner]
-            if {$spread > max($::clock_trim_goal, [dict get $::now_spreads $clock $corner]) + 0.0005
+            if {$spread > max([dict get $::clock_trim_goal $corner], [dict get $::now_spreads $clock $corner]) + 0.0005
                     && $spread > max($::clock_trim_spread_cap, [dict get $::start_spreads $clock $corner])} {
                 return 0
             }
             if {$clock eq $::tree_reference_clock
-                    && $spread > max($::clock_trim_goal, [dict get $::now_spreads $clock $corner]) + 0.0005} {
+                    && $spread > max([dict get $::clock_trim_goal $corner], [dict get $::now_spreads $clock $corner]) + 0.0005} {
                 return 0
             }
         }

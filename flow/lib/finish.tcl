@@ -5,7 +5,7 @@ set ::stage_corners {slow fast}
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/$design/eco.tcl
 
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_6_eco.odb
 source $::env(FLOW_DIR)/lib/design_setup.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc

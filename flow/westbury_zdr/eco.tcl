@@ -80,6 +80,9 @@ set clock_eco_outside_weight 10.0
 # the SRAM leaves of banks 6 and 7 left bank 7's request gate, which hangs on
 # the same net, 0.04 ns later once routed, and it set the next round's target.
 set clock_eco_shared_shift 0.010
+# A placed pad whose input slew exceeds its output slew by more than this
+# at the start of a round repeats a wire, and stays
+set clock_eco_repeater_slew 0.05
 # Largest subtree that the balance moves as a whole: a gate's branch
 set clock_eco_unit_sinks 500
 
@@ -90,7 +93,10 @@ set clock_eco_unit_sinks 500
 # aclk's mean arrival within the match of clk's (Specification 11.1 allows
 # 0.05 ns), and the slew at the sinks that it moves under the slew limit or
 # their slew before.
-set clock_trim_goal         0.100
+# The goal is per corner. Specification 11.1 limits the spread to 0.15 ns
+# at both; the fast corner is left free up to 0.12 ns, the 0.03 ns margin
+# sought, so that the slow corner can go lower.
+set clock_trim_goal         {slow 0.100 fast 0.120}
 set clock_trim_max_slew     0.15
 set clock_trim_band         0.015
 set clock_trim_tail_weight  0.02
