@@ -67,11 +67,10 @@ CLOCK_ECO_FILES  := $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/clock_eco.tcl $(
 CLOCK1_INPUTS    := $(BUILD_DIR)/5_route.odb $(CLOCK_ECO_FILES)
 CLOCK2_INPUTS    := $(BUILD_DIR)/5_2_clock1.odb $(CLOCK_ECO_FILES)
 CLOCK3_INPUTS    := $(BUILD_DIR)/5_2_clock2.odb $(CLOCK_ECO_FILES)
-CLOCK4_INPUTS    := $(BUILD_DIR)/5_2_clock3.odb $(CLOCK_ECO_FILES)
 ECO_FILES        := $(COMMON_FILES) $(FUNC_SDC) $(FLOW_DIR)/lib/timing_eco.tcl $(FLOW_DIR)/lib/eco_route.tcl \
                     $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/parasitics.tcl \
                     $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/reports.tcl
-ECO_INPUTS       := $(BUILD_DIR)/5_2_clock4.odb $(ECO_FILES)
+ECO_INPUTS       := $(BUILD_DIR)/5_2_clock3.odb $(ECO_FILES)
 ECO2_INPUTS      := $(BUILD_DIR)/5_3_eco.odb $(ECO_FILES)
 TRIM_INPUTS      := $(BUILD_DIR)/5_4_eco.odb $(CLOCK_ECO_FILES)
 ECO3_INPUTS      := $(BUILD_DIR)/5_5_trim.odb $(ECO_FILES)
@@ -108,10 +107,7 @@ $(STAMP_DIR)/clock2: $(BUILD_DIR)/5_2_clock1.odb FORCE
 $(STAMP_DIR)/clock3: $(BUILD_DIR)/5_2_clock2.odb FORCE
 	$(call stamp,$(CLOCK3_INPUTS))
 
-$(STAMP_DIR)/clock4: $(BUILD_DIR)/5_2_clock3.odb FORCE
-	$(call stamp,$(CLOCK4_INPUTS))
-
-$(STAMP_DIR)/eco: $(BUILD_DIR)/5_2_clock4.odb FORCE
+$(STAMP_DIR)/eco: $(BUILD_DIR)/5_2_clock3.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(STAMP_DIR)/eco2: $(BUILD_DIR)/5_3_eco.odb FORCE
@@ -153,11 +149,10 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) -log $(BUILD_DIR)/5_2_route.log $(FLOW_DIR)/lib/detail_route.tcl
 
 # The clock balance on extracted arrivals (Specification 11.1) in three
-# rounds and a last round of sizes only on the whole spread, then the timing
-# ECO in two rounds, the round of sizes only again on what the ECO's routing
-# moved, and a third ECO round for what that round moved. Each round sees the
-# parasitics of the nets that the round before routed again, which it could
-# only estimate.
+# rounds, the timing ECO in two, a last round of the balance that changes
+# sizes only on the whole spread, and a third round of the timing ECO for
+# what that round moved. Each round sees the parasitics of the nets that the
+# round before routed again, which it could only estimate.
 $(BUILD_DIR)/5_2_clock1.odb: $(STAMP_DIR)/clock1
 	EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock1_extract.log $(FLOW_DIR)/lib/extract.tcl
@@ -176,16 +171,10 @@ $(BUILD_DIR)/5_2_clock3.odb: $(STAMP_DIR)/clock3
 	ECO_INPUT=5_2_clock2 ECO_OUTPUT=5_2_clock3 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock3.log $(FLOW_DIR)/lib/clock_eco.tcl
 
-$(BUILD_DIR)/5_2_clock4.odb: $(STAMP_DIR)/clock4
-	EXTRACT_DB=$(BUILD_DIR)/5_2_clock3.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock3_eco.spef \
-	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock4_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_2_clock3 ECO_OUTPUT=5_2_clock4 \
-	    $(OPENROAD) -log $(BUILD_DIR)/5_2_clock4.log $(FLOW_DIR)/lib/clock_trim.tcl
-
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
-	EXTRACT_DB=$(BUILD_DIR)/5_2_clock4.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock4_eco.spef \
+	EXTRACT_DB=$(BUILD_DIR)/5_2_clock3.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_clock3_eco.spef \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco_extract.log $(FLOW_DIR)/lib/extract.tcl
-	ECO_INPUT=5_2_clock4 ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 ECO_DOWNSIZE=1 ECO_RECOVER=1 \
+	ECO_INPUT=5_2_clock3 ECO_OUTPUT=5_3_eco ECO_BUFFER_PORTS=1 ECO_DOWNSIZE=1 ECO_RECOVER=1 \
 	    $(OPENROAD) -log $(BUILD_DIR)/5_3_eco.log $(FLOW_DIR)/lib/timing_eco.tcl
 
 $(BUILD_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco2
@@ -240,7 +229,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 global-route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
-clock-eco: $(BUILD_DIR)/5_2_clock4.odb
+clock-eco: $(BUILD_DIR)/5_2_clock3.odb
 eco: $(BUILD_DIR)/5_6_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds

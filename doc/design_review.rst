@@ -146,8 +146,9 @@ Later work that changes the architecture gets the same review.
 Each finding was covered as below in run R10, the release run of version
 1.0 made by ``make signoff`` from a fresh clone (Run record, runs R7 to
 R10). Run R11, the release run of version 1.1, run R12, which signed
-off version 1.2, and runs R18 and R25, the release runs of version 1.3, ran
-the same checks with the same verdicts (Run record, runs R11, R12 and R14 to R19),
+off version 1.2, and runs R18, R25 and R27, the release runs of version 1.3,
+ran the same checks with the same verdicts (Run record, runs R11, R12, R14 to
+R19, R24 to R26 and R27),
 except where a row says otherwise.
 
 +--------+--------------------------------------------------------------------+
@@ -182,8 +183,8 @@ except where a row says otherwise.
 | DR-8   | Sign-off hold slack is positive in both modes at the slow, typical |
 |        | and fast corners (the README gives the figures).                   |
 +--------+--------------------------------------------------------------------+
-| DR-9   | Utilization is 55.8% of a 1,780.32 by 1,186.92 um core at 1.5:1    |
-|        | in R25 (``make utilization-report``), the outline of version 1.3   |
+| DR-9   | Utilization is 55.9% of a 1,780.32 by 1,186.92 um core at 1.5:1    |
+|        | in R27 (``make utilization-report``), the outline of version 1.3   |
 |        | (Specification 8.1), inside the locked die area (sign-off          |
 |        | ``goals``). Version 1.2 had 56.2% of 1,825.92 by 1,217.16 um.      |
 +--------+--------------------------------------------------------------------+
@@ -242,38 +243,39 @@ The runs also found the faults below, fixed as shown.
 The plan for version 1.3, which takes back standard-cell area and moves the
 block to a smaller outline (Specification, section 8.1), was reviewed before
 the runs. Its findings are listed below with their fix and the run that
-covers each. Run R25 is the release run of version 1.3; R18 was its first.
+covers each. Run R27 is the release run of version 1.3; R18 and R25 were
+the earlier ones.
 
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | No.    | Failing case                         | Severity  | Fix                            | Covered by               |
 +========+======================================+===========+================================+==========================+
 | AR-1   | Hold judged only at the fast corner  | high      | Hold is met at every corner in | Sign-off ``slack`` of    |
-|        | keeps one delay cell where the SRAM  |           | both modes, with at least      | R25: ``func`` +0.074 ns  |
+|        | keeps one delay cell where the SRAM  |           | both modes, with at least      | R27: ``func`` +0.088 ns  |
 |        | inputs need two: they hold for 0.85  |           | +0.05 ns at the slow and the   | slow, +0.065 ns fast;    |
-|        | to 1.11 ns at the slow corner and    |           | fast corner.                   | ``shift`` +0.262 and     |
-|        | 0.34 to 0.42 ns at fast, so slow     |           |                                | +0.066 ns.               |
+|        | to 1.11 ns at the slow corner and    |           | fast corner.                   | ``shift`` +0.234 and     |
+|        | 0.34 to 0.42 ns at fast, so slow     |           |                                | +0.067 ns.               |
 |        | hold would end 0.1 to 0.4 ns short.  |           |                                |                          |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | AR-2   | A clock offset at the SRAMs in place | medium    | The address and data paths     | Sign-off hold at the     |
-|        | of delay cells needs about 0.5 ns    |           | keep about two delay cells     | slow corner of R25       |
-|        | for each cell dropped, three times   |           | each (Specification, section   | (+0.074 ns) with 938     |
+|        | of delay cells needs about 0.5 ns    |           | keep about two delay cells     | slow corner of R27       |
+|        | for each cell dropped, three times   |           | each (Specification, section   | (+0.088 ns) with 946     |
 |        | the 0.15 ns skew limit.              |           | 10.5). Only the other cells    | cells on those paths;    |
-|        |                                      |           | are candidates.                | clock report of R25.     |
+|        |                                      |           | are candidates.                | clock report of R27.     |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | AR-3   | The 1.24 capacitance factor is the   | medium    | The factor and the 15% margins | Electrical report of     |
 |        | ratio of extracted to global-route   |           | are judged on a routed trial's | R14's routed database (5 |
 |        | capacitance, so at global route a    |           | extraction (Specification,     | pins over at slow, 1 at  |
 |        | repair without it passes by          |           | section 11.2).                 | typical, 0 at fast), and |
 |        | construction. Routed, the nets then  |           |                                | sign-off ``electrical``  |
-|        | read about 24% over (R6, with        |           |                                | of R25: 0 pins over at   |
+|        | read about 24% over (R6, with        |           |                                | of R27: 0 pins over at   |
 |        | neither, had 17 pins over at slow).  |           |                                | every corner.            |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | AR-4   | Downsizing after routing had no      | medium    | Data-path cells only, with the | Sign-off ``electrical``  |
-|        | electrical or clock guard. A smaller |           | extracted load under 85% of    | of R25 (0 over, worst    |
-|        | cell has a lower capacitance limit,  |           | the smaller cell's limit and   | load 254.2 of 300 fF),   |
-|        | and the tree's sizes are the routed  |           | every slew within its limit at | 68 cells put back by the |
+|        | electrical or clock guard. A smaller |           | extracted load under 85% of    | of R27 (0 over, worst    |
+|        | cell has a lower capacitance limit,  |           | the smaller cell's limit and   | load 254.1 of 300 fF),   |
+|        | and the tree's sizes are the routed  |           | every slew within its limit at | 65 cells put back by the |
 |        | balance's steps.                     |           | each corner (Specification,    | guard, and the clock     |
-|        |                                      |           | section 11.3).                 | report of R25.           |
+|        |                                      |           | section 11.3).                 | report of R27.           |
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 
 The review also worked the outline arithmetic, the lane region (567 um
@@ -282,34 +284,40 @@ at the kit's fanout of 8, the 64 fF limit at the SRAM outputs, IR drop,
 insertion delay and the 30-cycle latency, and found no fault in them.
 
 Run R12 left the weaknesses below. The table gives the fix made in version
-1.3 and what its release run R25 showed (``runs/r24_r26_clock_trim.rst``),
+1.3 and what its release run R27 showed (``runs/r27_clock_routing.rst`` and
+``runs/r24_r26_clock_trim.rst``),
 after its first release run R18 and the trials R20 to R22
-(``runs/r20_r22_clock_balance.rst``). RW-1 and RW-3 are closed; the causes
-of RW-2 and of R12's drop were found, and neither is removed in the release.
+(``runs/r20_r22_clock_balance.rst``). RW-1 and RW-3 are closed; RW-2 is
+removed in part, and the cause of R12's drop was found but not removed.
 
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
 | No.    | Weakness                             | Fix in version 1.3             | Result                               |
 +========+======================================+================================+======================================+
-| RW-1   | ``clk`` skew at the slow corner      | A last round of the routed     | Met in R25: 0.119 ns slow and 0.101  |
-|        | closed with 0.008 ns to spare        | balance changes sizes only,    | ns fast, 0.031 and 0.049 ns under    |
-|        | (0.142 ns against 0.15 ns).          | judged by the timer on the     | the limit (``make clock-report``;    |
-|        |                                      | extracted wires against each   | R18: 0.136 and 0.132 ns). The round  |
-|        |                                      | clock's whole spread at both   | left 0.109 and 0.102 ns, and the     |
-|        |                                      | corners (Specification,        | timing ECO after it moved the slow   |
-|        |                                      | section 11.1). The clock       | spread by 0.010 ns; the margin is    |
-|        |                                      | report scales the extracted    | 0.001 ns over the 0.03 ns sought.    |
+| RW-1   | ``clk`` skew at the slow corner      | A last round of the routed     | Met in R27: 0.108 ns slow and 0.120  |
+|        | closed with 0.008 ns to spare (0.142 | balance changes sizes only,    | ns fast, 0.042 and 0.030 ns under    |
+|        | ns against 0.15 ns).                 | judged by the timer on the     | the limit (``make clock-report``;    |
+|        |                                      | extracted wires against each   | R25: 0.119 and 0.101 ns). The third  |
+|        |                                      | clock's whole spread at both   | ECO round moved neither corner. The  |
+|        |                                      | corners, with a goal of 0.10   | last round had foretold 0.123 ns at  |
+|        |                                      | ns slow and 0.12 ns fast,      | slow; the nets of its resized cells, |
+|        |                                      | after the first two rounds of  | routed again, gave the 0.015 ns      |
+|        |                                      | the timing ECO; the tree's     | (``runs/r27_clock_routing.rst``).    |
+|        |                                      | non-default rules are taken    |                                      |
+|        |                                      | off before routing, and the    |                                      |
+|        |                                      | ECO moves only new and resized |                                      |
+|        |                                      | cells (Specification, sections |                                      |
+|        |                                      | 11.1 and 11.3). The clock      |                                      |
+|        |                                      | report scales the extracted    |                                      |
 |        |                                      | capacitance to the corner.     |                                      |
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
-| RW-2   | The routed balance target rose each  | The edits of a round may move  | Not removed in the release. R25's    |
-|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | targets are R18's, 2.242, 2.273 and  |
-|        | by bank 7's request branch, which    | most 0.010 ns (Specification,  | 2.276 ns. Cause found: the first     |
-|        | pads on its shared net made later.   | section 11.1).                 | round takes out four pads that       |
-|        |                                      |                                | repeat a long wire, and bank 4's     |
-|        |                                      |                                | request branch comes out 0.085 ns    |
-|        |                                      |                                | late. R26 kept such pads: targets    |
-|        |                                      |                                | 2.242, 2.255 and 2.255 ns, but its   |
-|        |                                      |                                | final slow skew read 0.121 ns, so    |
-|        |                                      |                                | the rule is not in the flow. A       |
+| RW-2   | The routed balance target rose each  | The edits of a round may move  | Removed in part. R27's targets are   |
+|        | round (2.335, 2.381, 2.409 ns), set  | a shared net's arrival by at   | 2.242, 2.260 and 2.259 ns (R25:      |
+|        | by bank 7's request branch, which    | most 0.010 ns, and pads that   | 2.242, 2.273, 2.276). The second     |
+|        | pads on its shared net made later.   | repeat a long wire (input slew | round's still rose by 0.018 ns, set  |
+|        |                                      | over output slew by more than  | by the group under                   |
+|        |                                      | 0.05 ns) are kept              | ``clk_balance_leaf_4``, which came   |
+|        |                                      | (Specification, section 11.1). | out later than the first round's     |
+|        |                                      |                                | window, for a reason not traced. A   |
 |        |                                      |                                | target kept from the first round     |
 |        |                                      |                                | left 69 groups early (trial T5),     |
 |        |                                      |                                | since a pad (0.11 ns) is wider than  |
@@ -321,7 +329,7 @@ of RW-2 and of R12's drop were found, and neither is removed in the release.
 |        |                                      | counted.                       |                                      |
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
 | RW-4   | The ``VDD`` drop rose from 0.20% to  | The grid is built with halos   | Cause of the rise found; the rail's  |
-|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R25: drop  |
+|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R27: drop  |
 |        | known cause. One rail under banks 1  | (Specification, section 9).    | 0.37%, worst node on the same rail   |
 |        | and 5 had no via stack across either |                                | under bank 5. Rebuilding the grid    |
 |        | bank column, and R12's balance put   |                                | showed that the halo is not the      |

@@ -15,10 +15,10 @@ and east edges and on Metal4 on the north and south edges. ``make views``
 writes the hand-off files listed in section 9 from the final database into
 ``build/westbury_zdr/views/``, and ``make readback`` reads them back at the
 chip level (section 10). Figures that depend on the layout are those of run
-R25, which signed off version 1.3 (commit 7ccd676), and are marked so. Run
-R25 has the floorplan, pins and outline of version 1.3's first release run
-R18 (commit 4a3b744) and the same databases up to the clock tree's routed
-balance; its clock tree and delay cells differ.
+R27, which signed off version 1.3 (commit 9049d61), and are marked so. Run
+R27 has the floorplan, pins and outline of version 1.3's earlier release
+runs R18 (commit 4a3b744) and R25 (commit 7ccd676) and the same databases up
+to detailed routing; its clock tree and delay cells differ.
 Version 1.3 has the same ports, pin edges and interfaces as version 1.2, on an
 outline 45.60 um narrower and 30.24 um lower (version 1.2: 1,866.24 x
 1,262.52 um, commit 9283599).
@@ -49,16 +49,16 @@ is not covered by the block's timing.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins. The chip's registers on the block's ports must
 therefore be clocked near that arrival, which the chip's clock tree must
-balance to. The mean arrivals of run R25, measured from an ideal edge at the
+balance to. The mean arrivals of run R27, measured from an ideal edge at the
 block's clock pin with the extracted capacitance scaled to the corner, are
 given below.
 
 +----------+---------------------+---------------------+
 | Clock    | Slow corner         | Fast corner         |
 +==========+=====================+=====================+
-| ``clk``  | 2.253 ns            | 0.981 ns            |
+| ``clk``  | 2.243 ns            | 0.977 ns            |
 +----------+---------------------+---------------------+
-| ``aclk`` | 2.283 ns            | 0.969 ns            |
+| ``aclk`` | 2.267 ns            | 0.962 ns            |
 +----------+---------------------+---------------------+
 
 2. Outline and pins
@@ -253,11 +253,11 @@ inside the block.
 The limit of 3% static drop on each rail covers the chip and the block
 together, because their drops add. The block's own drop, measured from its
 TopMetal1 straps at the typical corner with the activity of the sustained
-workload, is given below for run R25. The chip's grid may therefore drop no
+workload, is given below for run R27. The chip's grid may therefore drop no
 more than the remainder up to the straps.
 
 +----------+--------------------+--------------------+------------------------+
-| Rail     | Block drop, R25    | Limit, both levels | Left to the chip       |
+| Rail     | Block drop, R27    | Limit, both levels | Left to the chip       |
 +==========+====================+====================+========================+
 | ``VDD``  | 4.4 mV (0.37%)     | 36 mV (3%)         | 31.6 mV (2.63%)        |
 +----------+--------------------+--------------------+------------------------+
@@ -272,12 +272,12 @@ to the chip, which must fill around the block's shapes.
 =======
 
 The block has full scan in eight chains, each within one clock domain
-(Westbury-ZDR Specification, section 6). The chain lengths of run R25 are
+(Westbury-ZDR Specification, section 6). The chain lengths of run R27 are
 given below. The order of each chain is listed in
 ``westbury_zdr_scan_chains.tsv``.
 
 +------------+----------+---------------------------------+-----------------+
-| Chain      | Clock    | Ports                           | Flops, R25      |
+| Chain      | Clock    | Ports                           | Flops, R27      |
 +============+==========+=================================+=================+
 | 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 590             |
 +------------+----------+---------------------------------+-----------------+
@@ -332,7 +332,7 @@ more than 5 um from its site.
        SLICE_SITES=slice/slice_sites.tsv openroad -exit slice/slice_report.tcl
 
 Both scripts find the registers by their instance names in the block's
-database. In run R25 the report, run from the views folder on the final
+database. In run R27 the report, run from the views folder on the final
 database, found all 2,088 registers (1,704 in the lanes and the 384 bank
 output registers) on their sites (largest displacement 0.000 um).
 
@@ -419,28 +419,28 @@ constrains it as a chip would. The steps are listed below.
 The comparison and the abstract check each have a self-test
 (``make readback-selftest``, ``make lef-gds-check-selftest``), which must see
 them fail on a view with one clock-to-output arc removed and on an abstract
-with one pin moved. The results of run R25 at the three corners are given
+with one pin moved. The results of run R27 at the three corners are given
 below.
 Slacks are the worst over the 139 timed port registers, and differences are
 Liberty less flat.
 
 +---------------------------------------+----------------+----------------+----------------+
-| Figure, run R25                       | Slow corner    | Typical corner | Fast corner    |
+| Figure, run R27                       | Slow corner    | Typical corner | Fast corner    |
 +=======================================+================+================+================+
-| Worst port setup slack, Liberty       | 2.748 ns       | 3.790 ns       | 4.257 ns       |
+| Worst port setup slack, Liberty       | 2.963 ns       | 3.788 ns       | 4.256 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port setup slack, flat          | 2.704 ns       | 3.789 ns       | 4.256 ns       |
+| Worst port setup slack, flat          | 2.919 ns       | 3.787 ns       | 4.256 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, Liberty        | 0.314 ns       | 0.164 ns       | 0.060 ns       |
+| Worst port hold slack, Liberty        | 0.336 ns       | 0.187 ns       | 0.075 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Worst port hold slack, flat           | 0.338 ns       | 0.177 ns       | 0.066 ns       |
+| Worst port hold slack, flat           | 0.375 ns       | 0.201 ns       | 0.081 ns       |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest setup difference              | +0.044 ns      | +0.016 ns      | +0.007 ns      |
+| Largest setup difference              | +0.045 ns      | +0.017 ns      | +0.008 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Largest hold difference               | +0.044 ns      | +0.016 ns      | +0.007 ns      |
+| Largest hold difference               | +0.045 ns      | +0.016 ns      | +0.007 ns      |
 +---------------------------------------+----------------+----------------+----------------+
-| Block setup and hold slack, hand-off  | +0.087 ns,     | +1.500 ns,     | +2.091 ns,     |
-| SDC alone (func)                      | +0.074 ns      | +0.081 ns      | +0.065 ns      |
+| Block setup and hold slack, hand-off  | +0.217 ns,     | +1.382 ns,     | +2.022 ns,     |
+| SDC alone (func)                      | +0.088 ns      | +0.098 ns      | +0.065 ns      |
 +---------------------------------------+----------------+----------------+----------------+
 
 The abstract check found the 181 signal pins and both supply pins in the GDS,

@@ -880,23 +880,35 @@ banks 6 and 7 made bank 7's request branch, which hangs on the same net,
 (2.335, 2.381 and 2.409 ns). Only the nets whose pins changed are routed
 again.
 
-The target still rises from round to round: in run R25, 2.242, 2.273 and
-2.276 ns over the three rounds, as in R18, whose rounds R25 repeats byte
-for byte. Two causes were found (``runs/r24_r26_clock_trim.rst``):
+The tree builder gives its nets non-default rules (double width and
+spacing). Read back from the routed database, their wires break those
+rules' spacing next to the Metal1 rails at a few hundred places: a detailed
+route with nothing changed met 322 such violations in its first iteration
+(trial T11, ``runs/r27_clock_routing.rst``), and the router rerouted the
+clock nets around them, which moved sink arrivals by up to 0.009 ns, though
+no pin of theirs had changed. The rules are therefore taken off in the first
+routing after the tree (``flow/lib/eco_route.tcl``): the wires keep their
+width, a net that an edit routes again gets the default rule, and the same
+detailed route then finds no violation.
 
-* The first round takes out pads that repeat a long wire. Their input slew
+Up to run R25 the target rose from round to round (R18 and R25: 2.242,
+2.273 and 2.276 ns). Two findings bear on it (``runs/r24_r26_clock_trim.rst``):
+
+* The first round took out pads that repeat a long wire. Their input slew
   is well over their output slew, and taken out, their load inherits the
   wire's slow edge, which the removal's model does not see. In R18 and R25
   the first round took out four such pads (input slew 0.13 to 0.14 ns,
   output 0.03 to 0.04 ns), bank 4's request branch came out at 2.304 ns
   where 2.219 ns was foretold, and the second round's target rose by
-  0.031 ns. Run R26 kept every placed pad whose input slew exceeded its
-  output slew by more than 0.05 ns at the start of a round, found once
+  0.031 ns. Every placed pad whose input slew exceeds its output slew by
+  more than 0.05 ns at the start of a round is therefore kept, found once
   before the round's first edit (run R20 judged such a rule at each trial,
   after earlier edits had sharpened those edges, and three went through).
-  Its targets were 2.242, 2.255 and 2.255 ns. Its final ``clk`` skew at
-  the slow corner read 0.121 ns against R25's 0.119 ns, so the rule is not
-  in the flow.
+  In release run R27 the targets were 2.242, 2.260 and 2.259 ns. The
+  second round's rose by 0.018 ns, set by the sink group under
+  ``clk_balance_leaf_4``, which came out 0.018 ns later than the edge of
+  the window that the first round had put it in; why was not traced. The
+  third round's did not rise.
 * The target cannot be held at the first round's. A pad delays a part by
   about 0.11 ns at the slow corner, more than the window is wide
   (0.07 ns), so a part that is early by less than about 0.04 ns can take a
@@ -905,10 +917,10 @@ for byte. Two causes were found (``runs/r24_r26_clock_trim.rst``):
   sink groups were left up to 0.05 ns early and the slow spread ended at
   0.154 ns, against R18's 0.145 ns (trial T5).
 
-What the three rounds leave is taken out by a fourth round that has no
-target.
+What the three rounds leave is taken out by a last round that has no
+target, after the first two rounds of the timing ECO (section 11.3).
 
-The fourth round (``flow/lib/clock_trim.tcl``) changes sizes only. A change
+The last round (``flow/lib/clock_trim.tcl``) changes sizes only. A change
 of size keeps each net's pins, so the timer reads it on the extracted wires
 around the cell, and the round judges each change by every sink whose
 arrival it moves, at both corners, siblings on shared nets included: all
@@ -919,12 +931,13 @@ pins, and the other buffers on their input nets, each one size up or down
 (the leaf sizes for a buffer that drives sinks, the chain sizes otherwise).
 The change that lowers the score most is kept, and the ends are found
 again. The score adds the spread of ``clk`` at the slow and at the fast
-corner, and a tenth of ``aclk``'s, each counted no lower than 0.10 ns, so
-that a corner already under 0.10 ns is not traded for more, and, for a
-spread over 0.10 ns, a tie-break of 0.02 times how far the sinks within
-0.015 ns of either end lie into that band, since an end moves only once
-every sink at it has moved. A change is refused if it widens a spread of
-``clk`` that is over 0.10 ns or lifts it over 0.10 ns, takes ``aclk``'s
+corner, and a tenth of ``aclk``'s, each counted no lower than its corner's
+goal, 0.10 ns at slow and 0.12 ns at fast, so that a corner already under
+its goal is not traded for more, and, for a spread over its goal, a
+tie-break of 0.02 times how far the sinks within 0.015 ns of either end lie
+into that band, since an end moves only once every sink at it has moved. A
+change is refused if it widens a spread of ``clk`` that is over its goal or
+lifts it over its goal, takes ``aclk``'s
 spread over its start and 0.12 ns, takes ``aclk``'s mean arrival more than
 0.035 ns from ``clk``'s, or raises the slew at the sinks it moves above
 0.15 ns or above their slew before. The round stops when no change lowers
@@ -932,19 +945,41 @@ the score by 0.0005 or after 60 changes. On R18's third-round database it
 made 16 changes and foretold a ``clk`` spread of 0.109 ns at slow and
 0.100 ns at fast, and the routed and extracted database read 0.109 and
 0.102 ns (``scripts/clock_report.tcl``), against 0.136 and 0.132 ns before
-it; release run R25 made the same 16 changes. Without the 0.10 ns floor the
+it; run R25, where the round ran before the timing ECO, made the same 16
+changes. Without the 0.10 ns floor the
 fast spread fell to 0.107 ns and the slow one only to 0.124 ns, and a
 tie-break that could widen a spread took the slow spread from 0.112 back to
 0.118 ns, since an end that moves out leaves the sinks behind it out of the
 band.
 
-The timing ECO after the balance (section 11.3) moves the spread again: in
-R25 the slow ``clk`` spread went from 0.109 ns after the last round to
-0.119 ns on the final database, and the fast one from 0.102 to 0.101 ns.
-Its legalizing moves cells on clock nets (57 in run R24b, 19 of them tree
-buffers and pads), and its routing changes the wires around the trees; a
-trial that held every cell on a clock net in place failed the placement
-check, and no remedy is in the flow.
+The goal was 0.10 ns at both corners up to run R26. On the third round of
+trial T13 (``runs/r27_clock_routing.rst``) the round then stopped at 0.122
+ns slow and 0.097 ns fast, because every change left that lowered the slow
+spread lifted the fast one over 0.10 ns; with 0.12 ns at fast it foretold
+0.107 and 0.116 ns (trial T14). The limit below is the same at both
+corners, and 0.03 ns of margin is sought at each, so the fast goal is that
+margin's edge.
+
+Up to run R26 the round ran before the timing ECO, and the ECO moved its
+result again: in R25 the slow ``clk`` spread went from 0.109 ns after the
+round to 0.119 ns on the final database, and in trial T13, with the
+non-default rules taken off and the ECO's legalizing holding every
+unchanged cell (section 11.3), from 0.124 to 0.139 ns. The ECO's first
+round routes about 800 nets again, and the router's repair of the
+violations among them and their neighbours reroutes clock nets in their
+way: in T13 the input wire of the latest leaf, whose pins and cells had not
+changed, came out with a slower edge, and its sinks 0.014 ns later. The
+round therefore runs after the ECO's first two rounds, on their routed
+wires, and a third ECO round mends the hold and setup that it moves. In run
+R27 it made 8 changes and foretold 0.123 and 0.117 ns on a spread of 0.139
+and 0.123 ns; routed, the database read 0.108 and 0.120 ns, 0.015 ns better
+than foretold at slow, because the nets of the cells it resized are routed
+again and their new wires differ from the extracted ones it judged them on
+(the latest sink before the round, below a pad that it took from
+``sg13g2_buf_16`` to ``sg13g2_buf_4``, came out at 2.298 ns, where the
+round foretold a latest arrival of 2.310 ns). The third ECO
+round put in 9 hold cells and routed 26 nets, and the final database reads
+0.108 and 0.120 ns.
 
 On run R10's routed database the first versions of this stage showed what
 it must not do. Trials that put a buffer in and took it out again left the
@@ -1072,8 +1107,17 @@ allows for their wires' effect on setup and for the routing. A cell next
 to a port stays, so that every port keeps a cell of its own between it and
 the logic, and so does one whose loads would take its driver over the
 kit's fanout limit of 8. In run R25 the round took out 67 of 1,075 such
-cells (1,094 um2); the final database has 1,143 delay cells against R18's
-1,232.
+cells (1,094 um2) and in release run R27 50 (816 um2), since R27's first
+ECO round runs on the third clock round's database, before the last clock
+round; R27's final database has 1,170 delay cells (R25: 1,143; R18:
+1,232).
+
+The new and resized cells are legalized with every other cell held in
+place (``LOCKED`` through ``detailed_placement``), except the cells under a
+fixed bank or port register that the round sized up, which grows in place
+(21 such registers in trial T9). With every cell free, legalizing had moved
+57 cells on clock nets in run R24b's first round, 19 of them tree buffers
+and pads.
 
 Hold is repaired last with 0.065 ns of margin,
 the 0.05 ns target and a little more. At 0.08 ns the repair met shortfalls
@@ -1084,7 +1128,10 @@ the hold repair at global route put in 220 delay cells (95 on scan data
 inputs between clock-gate branches, 74 on register data inputs) against skew
 that the balance then took out. The stage runs twice, so that the
 second round sees the extracted wires of the nets that the first round routed
-again, which the first could only estimate. ``make electrical-report`` lists
+again, which the first could only estimate, and then a third time after the
+last round of the clock balance (section 11.1), for the hold and setup that
+that round moves; the third round buffers no port, downsizes nothing and
+takes out no delay cell. ``make electrical-report`` lists
 the worst extracted loads and slews against their limits at each corner, and
 the ten worst setup paths of each clock, from the final database.
 

@@ -100,6 +100,12 @@ is placed standard-cell area without fill.
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 | R26  | 8       | GDS, sign-off | +0.096   | 0       | +0.057  | 0        | 0       | 612,995   | 55.8% of 2.113 mm2   |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R27  | 8       | GDS, sign-off | +0.217   | 0       | +0.065  | 0        | 0       | 613,752   | 55.9% of 2.113 mm2   |
+|      |         | (release)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R28  | 8       | timing ECO    | not run  |         | not run | 0        | not run | not run   | not run              |
+|      |         | (stopped)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -191,3 +197,15 @@ which keeps the pads that repeat a wire in the balance's rounds, with an
 empty ``build/`` at 7 threads beside R25: SIGNOFF PASS with 29 checks, but
 its ``clk`` skew at slow (0.121 ns) left less margin than R25's (0.119 ns),
 and commit e031984 takes that rule out again.
+
+Runs R27 and R28 keep the clock wires through the routing of the routed
+stages and move the last clock round after the timing ECO, and are
+described in ``r27_clock_routing.rst`` with the trials T9 to T15 that led
+to them. R27 ran ``make signoff`` from a fresh clone of commit 9049d61 with
+an empty ``build/`` at 7 threads: SIGNOFF PASS with 29 checks, every project
+check passing, and ``signoff run --release`` on its database SIGNOFF PASS
+with 30. It is the release run
+of version 1.3 in place of R25. R28 ran ``make signoff`` from a fresh clone
+of commit dfc03f9 beside it and was stopped in its first timing ECO round
+for time. Its databases up to the third clock round are R27's byte for
+byte, and its last round before the ECO foretold 0.107 and 0.116 ns.

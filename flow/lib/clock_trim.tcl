@@ -6,13 +6,14 @@
 # come out a few hundredths of a nanosecond off their model once routed and
 # extracted, mostly where a pad or a larger cell changes the load of a long
 # shared clock net, and the errors of the last round stay (runs R18 to R22).
-# It runs after the third round, and again after the first two rounds of the
-# timing ECO, whose edits and routing moved the spread by up to 0.015 ns
-# (runs R25 and R26, trial T13); a third ECO round mends what the second
-# run moves (Makefile). This round changes sizes only. A change of size
-# keeps each net's pins, so the timer reads it on the extracted wires around
-# it, and it is judged by what it does to every sink of the clock, siblings
-# on shared nets included: the score is the spread of each clock's arrivals at the slow and the fast
+# It runs after the first two rounds of the timing ECO, whose edits and
+# routing moved the spread by up to 0.015 ns after it when it ran before
+# them (runs R25 and R26, trial T13), and a third ECO round mends what it
+# moves (Makefile). This round changes sizes only. A change of size keeps
+# each net's pins, so the timer reads it on the extracted wires around it,
+# and it is judged by what it does to every sink of the clock, siblings on
+# shared nets included:
+# the score is the spread of each clock's arrivals at the slow and the fast
 # corner, which is what Specification 11.1 limits, with the sinks near the
 # ends of the spread as a tie-break. The ends are found again after each
 # change.

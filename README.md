@@ -8,61 +8,67 @@ and closes a four-depth PI servo that sends a 16-bit focus code to the actuator
 DAC interface. Configuration and status use AXI4-Lite. The block is hardened
 flat on IHP SG13G2 at 137.5 MHz with `LANES` = 8 correlation lanes.
 
-![Routed layout, run R25](runs/westbury_zdr_routed.png)
+![Routed layout, run R27](runs/westbury_zdr_routed.png)
 
-**Version 1.3, commit 7ccd676: signed off.** Run R25, `make signoff` from a
+**Version 1.3, commit 9049d61: signed off.** Run R27, `make signoff` from a
 fresh clone of that commit with an empty `build/` at 7 threads, ended
 SIGNOFF PASS (29 checks passed) with every project check passing ("make
-signoff: all steps passed", `runs/r25_signoff.txt`), and `signoff run
+signoff: all steps passed", `runs/r27_signoff.txt`), and `signoff run
 --release` on its database ended SIGNOFF PASS (30 checks,
-`runs/r25_release.txt`). The standard cells take 612,295 um2 against
-681,695 um2 in version 1.2, and the die 2,243,538 um2 against 2,356,165 um2.
-Version 1.3 takes back standard-cell area at its causes and moves the block
-to the smaller outline that 56% utilization in a 1.5:1 rectangle then gives
-(Specification 8.1): tie cells shared by groups of up to 8 nearby pins,
-logic mapped for area under the delay target, repair at global route
-without margins, hold left to the routed ECO, downsizing on extracted
-wires, and a clock tree without dummy loads and with `sg13g2_buf_8` leaves.
-One RTL change, with a report as its reason, gives the first rotation stage
-a clock gate for each bank column (Specification 11.4). The records are
-`runs/r14_r16_area_recovery.rst` and `runs/r24_r26_clock_trim.rst`.
+`runs/r27_release.txt`). The
+standard cells take 613,752 um2 against 681,695 um2 in version 1.2, and the
+die 2,243,538 um2 against 2,356,165 um2. Version 1.3 takes back
+standard-cell area at its causes and moves the block to the smaller outline
+that 56% utilization in a 1.5:1 rectangle then gives (Specification 8.1):
+tie cells shared by groups of up to 8 nearby pins, logic mapped for area
+under the delay target, repair at global route without margins, hold left
+to the routed ECO, downsizing on extracted wires, and a clock tree without
+dummy loads and with `sg13g2_buf_8` leaves. One RTL change, with a report
+as its reason, gives the first rotation stage a clock gate for each bank
+column (Specification 11.4). The records are
+`runs/r14_r16_area_recovery.rst`, `runs/r24_r26_clock_trim.rst` and
+`runs/r27_clock_routing.rst`.
 
-R25 re-releases version 1.3. Its first release run, R18 at commit 4a3b744,
-left `clk` skew at the slow corner 0.014 ns under its 0.15 ns limit. Commit
-7ccd676 adds two stages to that flow, and R25 repeats R18 byte for byte up
-to the third round of the routed clock balance:
+R27 re-releases version 1.3 in place of R25 (commit 7ccd676), whose `clk`
+skew at the slow corner was 0.119 ns, 0.031 ns under its 0.15 ns limit,
+after the timing ECO had moved it by 0.010 ns, and whose balance target
+rose in each round. Commit 9049d61 changes four things in that flow
+(Specification 11.1 and 11.3):
 
-- a last round of the clock balance that changes buffer sizes only, judged
-  by the timer on the extracted wires against the whole spread of each
-  clock at both corners (Specification 11.1). `clk` skew on the final
-  database is 0.119 ns at slow and 0.101 ns at fast (R18: 0.136 and
-  0.132 ns), so 0.031 ns is left at slow.
-- the first timing ECO round takes out data-path delay cells that no hold
-  path needs on the extracted wires (Specification 11.3): 67 cells, and the
-  final database has 1,143 delay cells against R18's 1,232.
+- The clock tree's non-default rules are taken off before the first routing
+  after the tree. Read back, the routed clock wires broke those rules'
+  spacing at 322 places, so every detailed route had rerouted clock nets
+  whose pins had not changed.
+- The timing ECO's legalizing moves only new and resized cells.
+- The balance rounds keep pads that repeat a long wire: the targets were
+  2.242, 2.260 and 2.259 ns (R25: 2.242, 2.273, 2.276).
+- The last round of sizes only runs after the first two timing ECO rounds,
+  with a goal of 0.10 ns slow and 0.12 ns fast, and a third ECO round after
+  it. `clk` skew on the final database is 0.108 ns at slow and 0.120 ns at
+  fast (R25: 0.119 and 0.101 ns), 0.042 and 0.030 ns under the limit.
 
-Open after R25:
+Open after R27:
 
-- The routed balance's target still rises in its second round (2.242,
-  2.273 and 2.276 ns). Its cause was found: the first round takes out pads
-  that repeat a long wire. Run R26 (commit ee1dff3) kept such pads and held
-  the targets at 2.242, 2.255 and 2.255 ns, but its final `clk` skew read
-  0.121 ns at slow, so commit e031984 takes the rule out again.
-- The timing ECO moves the `clk` spread after the last round by up to
-  0.010 ns (0.109 to 0.119 ns in R25). Holding the cells on clock nets in
-  place through its legalizing failed the placement check, and no remedy is
-  in the flow.
-- The `VDD` rail under banks 1 and 5 still has no via stacks across the bank
-  columns (drop 0.37% on `VDD`, limit 3%). The SRAM grids cause it, for a
-  reason not found.
+- The second balance round's target still rose by 0.018 ns; the group that
+  set it came out later than the first round's window, for a reason not
+  traced.
+- The last round foretold 0.123 ns at slow; the nets of the cells it
+  resized were routed again, and the routed database read 0.108 ns. R27's
+  slow margin rests on that gain. The fast spread is 0.120 ns, exactly
+  0.03 ns under the limit.
+- The `VDD` rail under banks 1 and 5 still has no via stacks across the
+  bank columns (drop 0.37% on `VDD`, limit 3%). The SRAM grids cause it, for
+  a reason not found.
 - R18's census counted about 197 delay cells as unneeded at +0.05 ns; the
-  ECO takes out those whose paths keep +0.095 ns (67 in R25), and the rest
-  stay.
+  ECO takes out those whose paths keep +0.095 ns (50 in R27), and the
+  rest stay.
 
-Main after the release commit 7ccd676 changes documents and run records,
-and commit ee1dff3 with its revert e031984, so main's flow is that of the
-release commit. Version 1.3's first release, commit 4a3b744 (run R18),
-stays rebuildable: run R23 rebuilt it byte for byte from a fresh clone.
+Main after the release commit 9049d61 holds commit 1ff4208 (trial T12's
+flow) and commit dfc03f9 (the last round both before and after the first
+ECO rounds, run R28, stopped), and a commit that puts back the flow of
+9049d61, so main's flow is that of the release commit. The earlier release
+runs of version 1.3, R18 (commit 4a3b744) and R25 (commit 7ccd676), stay
+rebuildable from their commits.
 
 **Version 1.2, commit 9283599, stays signed off and rebuildable:** `make
 signoff` from a fresh clone of that commit ended SIGNOFF PASS with every
@@ -71,49 +77,51 @@ the same database).
 
 ## Targets and results
 
-Version 1.3's figures come from run R25, `make signoff` from a fresh
-clone of commit 7ccd676 with an empty `build/` at 7 threads: the full
+Version 1.3's figures come from run R27, `make signoff` from a fresh
+clone of commit 9049d61 with an empty `build/` at 7 threads: the full
 `signoff run` with `--record` (`runs/signoff.csv`) and the project's own
-checks after it. Its verdict lines are in `runs/r25_signoff.txt`, and
-short report excerpts in `runs/r25_*.txt`; those of version 1.3's first
-release run R18 (commit 4a3b744) are in `runs/r18_*.txt`. Version 1.2's are
+checks after it. Its verdict lines are in `runs/r27_signoff.txt`, and
+short report excerpts in `runs/r27_*.txt`; those of version 1.3's earlier
+release runs R18 (commit 4a3b744) and R25 (commit 7ccd676) are in
+`runs/r18_*.txt` and `runs/r25_*.txt`. Version 1.2's are
 those of run R12 (commit 9283599).
 
-The table below gives each target with version 1.3's figure (run R25) beside
+The table below gives each target with version 1.3's figure (run R27) beside
 version 1.2's (run R12).
 
-| Target | Limit | Version 1.3, R25 | Version 1.2, R12 | Source |
+| Target | Limit | Version 1.3, R27 | Version 1.2, R12 | Source |
 |---|---|---|---|---|
-| Standard-cell area | at most 620,000 um2 (area recovery) | 612,295 um2 (33,790 cells) | 681,695 um2 (45,121 cells) | sign-off `placement`, `make area-report` |
+| Standard-cell area | at most 620,000 um2 (area recovery) | 613,752 um2 (33,814 cells) | 681,695 um2 (45,121 cells) | sign-off `placement`, `make area-report` |
 | Die area | at most 2,356,920 um2 (locked goal) | 2,243,538 um2, die 1,820.64 x 1,232.28 um | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
-| Utilization | 56% in a 1.5:1 rectangle | 55.8%, core 1,780.32 x 1,186.92 um (1.4999:1) | 56.2%, core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
-| Core clock | 7.2727 ns, slow corner with OCV | setup +0.087 ns, TNS 0 (`func`); typical +1.495, fast +2.092 | +0.417 ns; typical +1.601, fast +2.109 | sign-off `slack` |
-| Hold, both modes | met at every corner, at least +0.05 ns slow and fast | `func` +0.074 slow, +0.081 typical, +0.065 fast; `shift` +0.262, +0.131, +0.066 | `func` +0.107, +0.104, +0.080; `shift` +0.216, +0.141, +0.080 | sign-off `slack` |
-| Power | not limited | 64.0 mW at the workload, typical corner (clock 14.9 mW) | 66.6 mW (clock 16.7 mW) | sign-off `power` |
+| Utilization | 56% in a 1.5:1 rectangle | 55.9%, core 1,780.32 x 1,186.92 um (1.4999:1) | 56.2%, core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
+| Core clock | 7.2727 ns, slow corner with OCV | setup +0.217 ns, TNS 0 (`func`); typical +1.385, fast +2.021 | +0.417 ns; typical +1.601, fast +2.109 | sign-off `slack` |
+| Hold, both modes | met at every corner, at least +0.05 ns slow and fast | `func` +0.088 slow, +0.098 typical, +0.065 fast; `shift` +0.234, +0.153, +0.067 | `func` +0.107, +0.104, +0.080; `shift` +0.216, +0.141, +0.080 | sign-off `slack` |
+| Power | not limited | 64.1 mW at the workload, typical corner (clock 15.1 mW) | 66.6 mW (clock 16.7 mW) | sign-off `power` |
 | Throughput and latency | one plane per 256 cycles, at most 30 cycles | 256 cycles, 25 cycles | 256, 25 | bench `+test=workload` |
 | Logic cells | about 32,000 planned | 26,396 (buffers and ties aside) | 32,311 | sign-off `size` |
 | Slice displacement | at most 5 um | 0.000 um, 2,088 registers | 0.000 um, 2,088 | `make slice-report` |
-| Static IR drop | 3% per rail | 0.37% `VDD` (4.40 mV), 0.14% `VSS` (1.70 mV) | 0.43% `VDD`, 0.17% `VSS` | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.37% `VDD` (4.40 mV), 0.14% `VSS` (1.67 mV) | 0.43% `VDD`, 0.17% `VSS` | sign-off `ir` |
 | DRC and LVS | clean | clean (density not checked by the deck run) | clean | sign-off `drc`, `lvs` |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 254.2 of 300 fF, worst slew 0.310 of 0.595 ns (bank 5 `A_MEN`), worst SRAM data output 7.9 of 64 fF (slow) | 0 over; 252.5 of 300 fF, 0.479 of 0.595 ns, 8.8 of 64 fF | sign-off `electrical`, `make electrical-report` |
-| Clock skew and insertion | Specification 11.1 (corner-scaled parasitics from version 1.3) | `clk` skew 0.119 ns slow, 0.101 fast (R18: 0.136, 0.132); `aclk` 0.083, 0.037; insertion 2.253 and 0.981 ns; `aclk` less `clk` +0.029 slow, -0.011 fast | `clk` 0.142 and 0.103 (unscaled; 0.123 slow scaled); insertion 2.349 and 1.060 | `make clock-report` |
-| Antennas, stricter deck | ratio at most 220 | none over 220, one over 200 (200.5 on Metal4, into bank 0's `request_data_q[14]`) | none over 220, two over 200 | `make antenna-strict` |
-| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.044 ns slow, +0.016 typical, +0.007 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | +0.039, +0.013, +0.007 ns | `make readback` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 254.1 of 300 fF, worst slew 0.311 of 0.595 ns (bank 5 `A_MEN`), worst SRAM data output 7.9 of 64 fF (slow) | 0 over; 252.5 of 300 fF, 0.479 of 0.595 ns, 8.8 of 64 fF | sign-off `electrical`, `make electrical-report` |
+| Clock skew and insertion | Specification 11.1 (corner-scaled parasitics from version 1.3) | `clk` skew 0.108 ns slow, 0.120 fast (R25: 0.119, 0.101); `aclk` 0.068, 0.052; insertion 2.243 and 0.977 ns; `aclk` less `clk` +0.024 slow, -0.015 fast | `clk` 0.142 and 0.103 (unscaled; 0.123 slow scaled); insertion 2.349 and 1.060 | `make clock-report` |
+| Antennas, stricter deck | ratio at most 220 | none over 220, one over 200 (200.3 on Metal4, into bank 0's `request_data_q[14]`) | none over 220, two over 200 | `make antenna-strict` |
+| Chip-level read-back | Specification 12 | largest Liberty-to-flat difference +0.045 ns slow, +0.017 typical, +0.008 fast (tolerance 0.100 ns); LEF pins and outline match the GDS | +0.039, +0.013, +0.007 ns | `make readback` |
 | Tie cells | at most 8 pins within 40 um of a group's first pin (Specification 11.5) | 827 ties, largest load 8 pins, largest spread 80.0 um | 5,536 ties, one pin each | `make area-report` |
 
 Cell area by class, from `make area-report` (`runs/r12_area.txt`,
-`runs/r18_area.txt`, `runs/r25_area.txt`), is given below.
+`runs/r18_area.txt`, `runs/r25_area.txt`, `runs/r27_area.txt`), is given
+below.
 
-| Class | Version 1.3, R25 (um2) | Version 1.3, R18 (um2) | Version 1.2, R12 (um2) |
-|---|---|---|---|
-| Scan flops | 271,376 (4,272) | 271,380 (4,272) | 270,903 (4,264) |
-| Combinational logic | 244,293 (22,042) | 244,271 (22,042) | 269,518 (28,206) |
-| Buffers, clock tree | 41,194 (1,618) | 41,281 (1,618) | 43,916 (1,544) |
-| Buffers, other | 26,748 (3,529) | 26,594 (3,529) | 32,216 (3,907) |
-| Tie cells | 6,002 (827) | 6,002 (827) | 40,178 (5,536) |
-| Delay cells | 18,645 (1,143) | 20,098 (1,232) | 20,784 (1,274) |
-| Clock gates and antenna diodes | 4,037 (359) | 4,043 (360) | 4,180 (390) |
-| Total | 612,295 (33,790) | 613,668 (33,880) | 681,695 (45,121) |
+| Class | Version 1.3, R27 (um2) | Version 1.3, R25 (um2) | Version 1.3, R18 (um2) | Version 1.2, R12 (um2) |
+|---|---|---|---|---|
+| Scan flops | 271,385 (4,272) | 271,376 (4,272) | 271,380 (4,272) | 270,903 (4,264) |
+| Combinational logic | 244,285 (22,042) | 244,293 (22,042) | 244,271 (22,042) | 269,518 (28,206) |
+| Buffers, clock tree | 42,219 (1,610) | 41,194 (1,618) | 41,281 (1,618) | 43,916 (1,544) |
+| Buffers, other | 26,706 (3,529) | 26,748 (3,529) | 26,594 (3,529) | 32,216 (3,907) |
+| Tie cells | 6,002 (827) | 6,002 (827) | 6,002 (827) | 40,178 (5,536) |
+| Delay cells | 19,089 (1,170) | 18,645 (1,143) | 20,098 (1,232) | 20,784 (1,274) |
+| Clock gates and antenna diodes | 4,064 (364) | 4,037 (359) | 4,043 (360) | 4,180 (390) |
+| Total | 613,752 (33,814) | 612,295 (33,790) | 613,668 (33,880) | 681,695 (45,121) |
 
 ## Layout of the repository
 
@@ -140,9 +148,9 @@ database.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 scan, floorplan and grid, placement, scan stitching, clock trees, global and
-detailed routing, three rounds of the clock balance on the routed database
-and a last round of sizes only, the timing ECO, final netlist, SPEF and
-stream-out), runs
+detailed routing, three rounds of the clock balance on the routed database,
+two rounds of the timing ECO, a last clock round of sizes only and a third
+ECO round, final netlist, SPEF and stream-out), runs
 the full `signoff run` with `--record` into `runs/signoff.csv`, and then the
 project's own checks and the hand-off views:
 
@@ -160,12 +168,14 @@ project's own checks and the hand-off views:
 | `make electrical-report` | worst extracted loads, slews and setup paths per corner (a report, no limit) |
 
 Each check has a `-selftest` target that must see it fail on a broken
-input. In run R25 the rebuild to GDS took 81 minutes at `THREADS=7`, beside
-another run of the same size (the last clock round 11 of them), the
-sign-off run 26 minutes, and the own checks, the views and the read-back 14
-minutes more. `make congestion-map` draws the global route's
-congestion (`runs/westbury_zdr_congestion.png`, run R18: no overflow; R25's
-global route is R18's byte for byte).
+input. In run R27 the rebuild to GDS took 95 minutes at `THREADS=7`, beside
+another run of the same size for its first 83 minutes (the three clock
+rounds 33 of them, the first two timing ECO rounds 21, the last clock round
+8 and the third ECO round 4), the sign-off
+run 16 minutes, and the own checks, the views and the read-back 22 minutes
+more, beside `signoff run --release`. `make congestion-map` draws the global
+route's congestion (`runs/westbury_zdr_congestion.png`, run R18: no
+overflow; the global routes of R25 and R27 are R18's byte for byte).
 `make views` writes the hand-off
 views under `build/westbury_zdr/views/`: GDS, LEF, Liberty at the slow,
 typical and fast corner (each with a `_min` library for hold), the final
