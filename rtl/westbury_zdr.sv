@@ -298,4 +298,9 @@ module westbury_zdr
   lane_word_aligned: assert property (@(posedge clk) disable iff (core_reset)
     ~live_valid[0] | live_odd[0] | lane_word_valid);
 
+  // A master reset from the aresetn pin may drop its valids two aclk edges
+  // before axil_reset is asserted, so the pin itself also excuses it.
+  write_valids_held: assert property (@(posedge aclk) disable iff (axil_reset | ~aresetn)
+    ~s_axil_awready | (s_axil_awvalid & s_axil_wvalid));
+
 endmodule

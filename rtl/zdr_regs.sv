@@ -245,9 +245,4 @@ module zdr_regs
   assign s_axil_rdata   = read_data_q;
   assign s_axil_rresp   = 2'b00;
 
-  // -- Assertions -------------------------------------------------------------
-
-  write_valids_held: assert property (@(posedge aclk) disable iff (reset)
-    ~write_accept_q | (s_axil_awvalid & s_axil_wvalid));
-
 endmodule

@@ -23,6 +23,10 @@ sdc  = ["constraints/westbury_zdr_func.sdc"]
 name = "shift"
 sdc  = ["constraints/westbury_zdr_shift.sdc"]
 
+# Power and static drop at the slow corner, where every target stands
+[power]
+corner = "slow_1p08V_125C"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
