@@ -139,10 +139,11 @@ the end of each plane. The outcomes of the framing rule are listed below.
 | ``s_axis_tlast`` on beat k, k below  | Plane dropped, FRAMING_ERROR set. The next   |
 | 255                                  | beat is beat 0.                              |
 +--------------------------------------+----------------------------------------------+
-| No ``s_axis_tlast`` on beat 255      | Plane dropped, FRAMING_ERROR set. Later      |
-|                                      | beats are discarded up to and including the  |
-|                                      | next beat with ``s_axis_tlast``, and the     |
-|                                      | beat after it is beat 0.                     |
+| No ``s_axis_tlast`` on beat 255      | Plane dropped, FRAMING_ERROR set by          |
+|                                      | beat 255. Later beats are discarded up to    |
+|                                      | and including the next beat with             |
+|                                      | ``s_axis_tlast``, and the beat after it is   |
+|                                      | beat 0.                                      |
 +--------------------------------------+----------------------------------------------+
 | Core reset in mid-plane              | The count restarts at beat 0. The remainder  |
 |                                      | of the cut plane ends with an early          |
@@ -189,7 +190,8 @@ focus link it stays high, and planes are scored back to back.
 The focus link sends one code for each scored plane, in plane order. A code is
 taken at a rising edge of ``clk`` at which ``m_focus_valid`` and
 ``m_focus_ready`` are both high. Once ``m_focus_valid`` is high,
-``m_focus_code`` and ``m_focus_depth`` hold until the code is taken.
+``m_focus_code`` and ``m_focus_depth`` hold until the code is taken. They
+change only when a new code is loaded, or by a core reset.
 ``m_focus_valid`` does not depend on ``m_focus_ready`` in the same cycle, and
 ``m_focus_ready`` may stay low for any time. The code's value and its latency
 are given in the Westbury-ZDR Specification, sections 2.6 and 3.1.
@@ -204,11 +206,11 @@ independently.
 
 A write takes its address and data together. ``s_axil_awready`` and
 ``s_axil_wready`` rise together for one cycle, in the cycle after
-``s_axil_awvalid`` and ``s_axil_wvalid`` are both seen high while no write
-response is pending. The write takes effect at that handshake, and
-``s_axil_bvalid`` rises in the next cycle and holds until ``s_axil_bready``.
-In RW registers each byte is written only where its strobe is 1. In COMMAND and
-STATUS only bits in strobed bytes act.
+``s_axil_awvalid`` and ``s_axil_wvalid`` are both seen high at an edge at which
+``s_axil_awready`` and ``s_axil_bvalid`` are low. The write takes effect at
+that handshake, and ``s_axil_bvalid`` rises in the next cycle and holds until
+``s_axil_bready``. In RW registers each byte is written only where its strobe
+is 1. In COMMAND and STATUS only bits in strobed bytes act.
 
 ``s_axil_arready`` is high while the slave is out of reset and no read response
 is pending. The read value is taken at the address handshake, and
@@ -286,7 +288,8 @@ leaves the sticky bits as they are, apart from setting CAPTURE_LOST
 |              |          |                  |          | was invalid                              |
 +--------------+----------+------------------+----------+------------------------------------------+
 |              | [12]     | CAPTURE_LOST     | W1C      | A core reset cancelled a requested or    |
-|              |          |                  |          | running capture                          |
+|              |          |                  |          | running capture, or came just after one  |
+|              |          |                  |          | completed (section 6)                    |
 +--------------+----------+------------------+----------+------------------------------------------+
 | KP, KI       | [15:0]   |                  | RW       | Proportional and integral gain, signed   |
 |              |          |                  |          | Q2.14                                    |
@@ -348,22 +351,38 @@ the port concerned.
 | Capture request while CAPTURE_BUSY | Ignored. The running capture continues unchanged.    |
 | is 1                               |                                                      |
 +------------------------------------+------------------------------------------------------+
-| Capture request while CORE_RESET   | A COMMAND write with bit 0 and ``wstrb[0]`` set is   |
-| is 1                               | not accepted until CORE_RESET is 0, and the capture  |
-|                                    | then starts. Reads are answered meanwhile.           |
+| Capture request while CORE_RESET   | A COMMAND write with bit 0 and ``wstrb[0]`` set that |
+| is 1                               | is seen while CORE_RESET reads 1 is not accepted     |
+|                                    | until CORE_RESET is 0, and the capture then starts.  |
+|                                    | Reads are answered meanwhile. One seen while         |
+|                                    | CORE_RESET reads 0 is accepted in the next ``aclk``  |
+|                                    | cycle even if the core reset begins in that cycle.   |
+|                                    | Its capture is then cancelled, and CAPTURE_LOST      |
+|                                    | reads 1 in reads accepted two ``aclk`` cycles or     |
+|                                    | more after the handshake.                            |
 +------------------------------------+------------------------------------------------------+
 | Core reset while a capture is      | The capture is cancelled, CAPTURE_BUSY clears and    |
-| requested or running               | CAPTURE_LOST is set. The stack stays invalid.        |
+| requested or running               | the stack stays invalid. CAPTURE_LOST reads 1        |
+|                                    | from the second ``aclk`` edge at which CORE_RESET    |
+|                                    | reads 1. A core reset whose first asserted edge      |
+|                                    | comes at most three ``clk`` edges after the edge     |
+|                                    | that accepts the capture's last beat may also set    |
+|                                    | it. That reset leaves the stack invalid as well.     |
+|                                    | When an AXI4-Lite reset covers the start of a        |
+|                                    | core reset, CAPTURE_LOST may stay 0.                 |
 +------------------------------------+------------------------------------------------------+
 | Backpressure on the focus link     | Code and depth hold. Planes are still accepted until |
 |                                    | two scored planes are outstanding (section 2.4), and |
 |                                    | no result is lost or reordered. Captured and         |
 |                                    | discarded planes are not held.                       |
 +------------------------------------+------------------------------------------------------+
-| Read of RESULT or PLANES against a | They describe a scored plane in reads accepted at or |
-| new result                         | after the edge where ``m_focus_valid`` rises for it, |
-|                                    | and do not change while its code waits. EDGE_PEAK    |
-|                                    | and BASE_CLAMPED follow the same rule.               |
+| Read of RESULT, PLANES, EDGE_PEAK  | RESULT and PLANES change two ``clk`` edges before    |
+| or BASE_CLAMPED against a new      | the edge where ``m_focus_valid`` rises for a scored  |
+| result                             | plane. They describe that plane in reads accepted at |
+|                                    | or after that edge, and do not change while its code |
+|                                    | waits. EDGE_PEAK and BASE_CLAMPED read 1 in reads    |
+|                                    | accepted after that edge. A plane whose code a core  |
+|                                    | reset discards may still set them.                   |
 +------------------------------------+------------------------------------------------------+
 | Read of FRAMING_ERROR or NO_STACK  | The bit reads 1 in reads accepted two ``aclk``       |
 | against the beat that sets it      | cycles or more after the edge that accepts that      |
@@ -392,7 +411,7 @@ Westbury-ZDR Specification, section 5. The ports behave as below.
 |                  | code still waiting is lost. The    | planes are discarded until a capture |
 |                  | AXI4-Lite slave answers,           | completes. Each depth's first code   |
 |                  | CORE_RESET reads 1 and a capture   | starts from its BASE_CODE.           |
-|                  | request is held off.               |                                      |
+|                  | request seen in reset is held off. |                                      |
 +------------------+------------------------------------+--------------------------------------+
 | AXI4-Lite alone  | ``awready``, ``wready``,           | Registers read their reset values.   |
 |                  | ``arready``, ``bvalid`` and        | STATUS bits 0 to 2 show the core's   |

@@ -133,8 +133,9 @@ through the COMMAND register and takes the next 16 good planes as planes 0 to 15
 in arrival order (the first plane taken is defined in Interface, section 6). A
 word is written when its odd bin is accepted. A plane that the framing rule
 drops is taken again, into the same slot, from the next plane. When plane 15 is
-complete the stack is marked valid, and the plane that follows is scored even
-when it comes back to back. Captured planes are not scored.
+complete, at the ``clk`` edge after the one that accepts its last beat, the
+stack is marked valid and CAPTURE_BUSY clears. The plane that follows is scored
+even when it comes back to back. Captured planes are not scored.
 
 The SRAM contents survive a core reset, but the stack is marked invalid until a
 new capture completes.
@@ -262,7 +263,9 @@ the clock edge, counted from the edge that accepts the plane's last beat
 The focus code is valid 24 cycles after the last beat, which leaves 6 of the 30
 allowed cycles for pipelining that placement may ask for. The RTL can place a
 step a cycle earlier or later, so the bound that verification holds is the 30
-cycles, which the testbench reports as ``focus_latency_cycles``. A plane takes
+cycles, which the testbench reports as ``focus_latency_cycles``. The figure
+counts from the edge that accepts the last beat to the first edge at which
+``m_focus_valid`` is seen high, which is edge 25. A plane takes
 256 beats at one beat a cycle, and the next plane's first beat can be accepted
 in the cycle after the last beat, so the interval between planes is 256 cycles
 (``plane_interval_cycles``).
@@ -318,8 +321,10 @@ synchronizers, as listed below.
 | aclk to clk    | Capture request                    | Pulse of one aclk cycle, the core acts |
 |                |                                    | on its rising edge                     |
 +----------------+------------------------------------+----------------------------------------+
-| clk to aclk    | Stack valid, capture busy, core    | Levels, sampled at the read handshake  |
-|                | reset, RESULT, PLANES              |                                        |
+| clk to aclk    | Stack valid, capture busy, core    | Levels, sampled at the read handshake. |
+|                | reset, RESULT, PLANES              | Core reset and capture busy are also   |
+|                |                                    | sampled at every edge, for the write   |
+|                |                                    | channel and CAPTURE_LOST               |
 +----------------+------------------------------------+----------------------------------------+
 | clk to aclk    | Edge peak, base clamped, framing   | Pulses held for two clk cycles, so an  |
 |                | error, no stack                    | aclk edge samples each                 |
@@ -387,24 +392,23 @@ asserted, each acts as listed, and their order of assertion and release is free.
 +==============+==========================================+================================+
 | ``rst_n``    | Stream framing (next beat is beat 0),    | SRAM contents, configuration   |
 |              | capture state (a requested or running    | registers, sticky STATUS bits, |
-|              | capture is cancelled and CAPTURE_LOST    | AXI4-Lite transactions         |
-|              | set), stack valid flag, the datapath     |                                |
-|              | valid bits, outstanding-result count,    |                                |
-|              | each depth's integrator (0) and          |                                |
-|              | last-code flag (unset), focus output     |                                |
-|              | register (valid 0, code 0, depth 0),     |                                |
-|              | RESULT and PLANES (0)                    |                                |
+|              | capture is cancelled, and CAPTURE_LOST   | AXI4-Lite transactions         |
+|              | set as in Interface, section 6), stack   |                                |
+|              | valid flag, the datapath valid bits,     |                                |
+|              | outstanding-result count, each depth's   |                                |
+|              | integrator (0) and last-code flag        |                                |
+|              | (unset), focus output register (valid 0, |                                |
+|              | code 0, depth 0), RESULT and PLANES (0)  |                                |
 +--------------+------------------------------------------+--------------------------------+
 | ``aresetn``  | Configuration registers (reset values in | All core state, the context of |
 |              | Interface, section 5), sticky STATUS     | planes already started         |
-|              | bits, the pending write and read, a      |                                |
-|              | capture request not yet passed to the    |                                |
-|              | core                                     |                                |
+|              | bits, the pending write and read         |                                |
 +--------------+------------------------------------------+--------------------------------+
 
 After an AXI4-Lite reset alone the core keeps running. A plane in flight
 finishes with the context it latched, and later planes take the reset values of
-the configuration registers.
+the configuration registers. An AXI4-Lite reset does not cancel a capture
+request that has been accepted.
 
 5.3 Minimum length
 ------------------
