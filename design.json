@@ -38,6 +38,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=axi_reset",
+      "+test=master_reset",
       "+test=reset_sweep +seed=1"
     ]
   },

@@ -1760,6 +1760,153 @@ module westbury_zdr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: master_reset
+  // --------------------------------------------------------------------------
+  // The run's master is reset from aresetn as sampled at aclk edges, and its
+  // valids are low while it is in reset. It can therefore drop them two edges
+  // before the slave's domain reset is asserted, with the readies already high.
+  bit        master_reset;
+  bit        master_write;
+  bit        master_write_response;
+  bit        master_read;
+  bit        master_read_response;
+  bit [7:0]  master_write_address;
+  bit [31:0] master_write_data;
+  bit [7:0]  master_read_address;
+  bit [31:0] master_read_data;
+
+  always @(posedge aclk) begin
+    master_reset <= (aresetn !== 1'b1);
+  end
+
+  // One aclk cycle of the master, from a drive point to the next
+  task automatic master_cycle();
+    bit write_offered;
+    bit read_offered;
+    write_offered = master_write && !master_reset;
+    read_offered = master_read && !master_reset;
+    s_axil_awvalid = write_offered;
+    s_axil_awaddr = write_offered ? master_write_address : 8'($urandom);
+    s_axil_wvalid = write_offered;
+    s_axil_wdata = write_offered ? master_write_data : $urandom;
+    s_axil_wstrb = write_offered ? 4'hF : 4'($urandom);
+    s_axil_arvalid = read_offered;
+    s_axil_araddr = read_offered ? master_read_address : 8'($urandom);
+    axi_sample();
+
+    // Responses
+    if (s_axil_bvalid === 1'b1) begin
+      if (!master_write_response) begin
+        fail("a write response came with no write of the master waiting for one");
+      end
+      master_write_response = 0;
+    end
+    if (s_axil_rvalid === 1'b1 && master_read_response) begin
+      master_read_data = s_axil_rdata;
+      master_read_response = 0;
+    end
+
+    // Handshakes
+    if (write_offered && s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
+      master_write = 0;
+      master_write_response = 1;
+    end
+    if (read_offered && s_axil_arready === 1'b1) begin
+      master_read = 0;
+      master_read_response = 1;
+    end
+    axi_step(1);
+
+    // Open transfers are abandoned by the master's reset
+    if (master_reset) begin
+      master_write = 0;
+      master_write_response = 0;
+      master_read = 0;
+      master_read_response = 0;
+    end
+  endtask
+
+  task automatic test_master_reset();
+    bit [31:0] data;
+    bit        released;
+    int        cycles;
+    write_configuration('h0A50, 'h0140, 'h0300, 'h7200, 'h7A00, 'h8600, 'h8E00);
+    check_read(ADDR_KP);
+
+    // KP write offered, pin low from the next clk edge
+    axi_step(1);
+    master_write_address = ADDR_KP;
+    master_write_data = 32'h0000_1234;
+    master_write = 1;
+    released = 0;
+    fork
+      begin
+        do begin
+          master_cycle();
+        end while (!released || master_reset);
+      end
+      begin
+        clk_step(1);
+        aresetn = 0;
+        clk_step(2 * RESET_ACLK);
+        aresetn = 1;
+        released = 1;
+      end
+
+      // The slave must see both valids at the first aclk edge after the pin
+      // falls, and its readies must meet the dropped valids at the next.
+      // Otherwise the run misses the case that it is written for.
+      begin
+        axi_sample();
+        if (aresetn !== 1'b0 || s_axil_awvalid !== 1'b1 || s_axil_wvalid !== 1'b1
+            || s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0) begin
+          fail("the write was not offered with aresetn low and the readies low at the edge after the pin fell");
+        end
+        axi_step(1);
+        axi_sample();
+        if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_awvalid !== 1'b0 || s_axil_wvalid !== 1'b0) begin
+          fail($sformatf("readies %b%b and valids %b%b, expected readies high with the valids dropped",
+                         s_axil_awready, s_axil_wready, s_axil_awvalid, s_axil_wvalid));
+        end
+      end
+    join
+
+    // Write and read from the first aclk edge with the pin high
+    master_write_address = ADDR_KP;
+    master_write_data = 32'h0000_0567;
+    master_write = 1;
+    master_read_address = ADDR_KP;
+    master_read = 1;
+    cycles = 0;
+    while ((master_write || master_write_response || master_read || master_read_response) && cycles < 16) begin
+      master_cycle();
+      cycles++;
+    end
+    axi_idle_inputs();
+    s_axil_arvalid = 0;
+    if (master_write || master_write_response || master_read || master_read_response) begin
+      fail("the write or the read after the AXI4-Lite reset did not complete");
+    end
+    check_prompt("the first read after the AXI4-Lite reset", last_ar_edge, axi_reset_end_edge, 2);
+    check_prompt("the first write after the AXI4-Lite reset", last_write_edge, axi_reset_end_edge, 2);
+    if (master_read_data != 32'(KP_RESET)) begin
+      fail($sformatf("KP read 0x%08h after the AXI4-Lite reset, expected its reset value", master_read_data));
+    end
+
+    // New KP value, other registers at reset
+    axi_read(ADDR_KP, data);
+    if (data != 32'h0000_0567) begin
+      fail($sformatf("KP read 0x%08h, expected the write after the reset", data));
+    end
+    foreach (register_addresses[index]) begin
+      check_read(register_addresses[index]);
+    end
+    stream_idle(1);
+    drain();
+    check_status_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: reset_sweep
   // --------------------------------------------------------------------------
   task automatic random_configuration();
@@ -2009,6 +2156,7 @@ module westbury_zdr_tb;
       "registers":    test_registers();
       "core_reset":   test_core_reset();
       "axi_reset":    test_axi_reset();
+      "master_reset": test_master_reset();
       "reset_sweep":  test_reset_sweep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
