@@ -146,9 +146,9 @@ Later work that changes the architecture gets the same review.
 Each finding was covered as below in run R10, the release run of version
 1.0 made by ``make signoff`` from a fresh clone (Run record, runs R7 to
 R10). Run R11, the release run of version 1.1, run R12, which signed
-off version 1.2, and runs R18, R25 and R27, the release runs of version 1.3,
-ran the same checks with the same verdicts (Run record, runs R11, R12, R14 to
-R19, R24 to R26 and R27),
+off version 1.2, and runs R18, R25, R27 and R30, the release runs of version
+1.3, ran the same checks with the same verdicts (Run record, runs R11, R12,
+R14 to R19, R24 to R26, R27 and R30),
 except where a row says otherwise.
 
 +--------+--------------------------------------------------------------------+
@@ -243,8 +243,8 @@ The runs also found the faults below, fixed as shown.
 The plan for version 1.3, which takes back standard-cell area and moves the
 block to a smaller outline (Specification, section 8.1), was reviewed before
 the runs. Its findings are listed below with their fix and the run that
-covers each. Run R27 is the release run of version 1.3; R18 and R25 were
-the earlier ones.
+covers each. Run R30 is the release run of version 1.3, with the layout
+figures of run R27; R18, R25 and R27 were the earlier ones.
 
 +--------+--------------------------------------+-----------+--------------------------------+--------------------------+
 | No.    | Failing case                         | Severity  | Fix                            | Covered by               |
@@ -285,7 +285,8 @@ insertion delay and the 30-cycle latency, and found no fault in them.
 
 Run R12 left the weaknesses below. The table gives the fix made in version
 1.3 and what its release run R27 showed (``runs/r27_clock_routing.rst`` and
-``runs/r24_r26_clock_trim.rst``),
+``runs/r24_r26_clock_trim.rst``), which run R30 repeats with the same layout
+figures and the drop at the slow corner,
 after its first release run R18 and the trials R20 to R22
 (``runs/r20_r22_clock_balance.rst``). RW-1 and RW-3 are closed; RW-2 is
 removed in part, and the cause of R12's drop was found but not removed.
@@ -329,10 +330,10 @@ removed in part, and the cause of R12's drop was found but not removed.
 |        |                                      | counted.                       |                                      |
 +--------+--------------------------------------+--------------------------------+--------------------------------------+
 | RW-4   | The ``VDD`` drop rose from 0.20% to  | The grid is built with halos   | Cause of the rise found; the rail's  |
-|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R27: drop  |
-|        | known cause. One rail under banks 1  | (Specification, section 9).    | 0.37%, worst node on the same rail   |
-|        | and 5 had no via stack across either |                                | under bank 5. Rebuilding the grid    |
-|        | bank column, and R12's balance put   |                                | showed that the halo is not the      |
+|        | 0.43% between R11 and R12 without a  | 1 um inside the keep-out       | missing stacks not fixed. R30: drop  |
+|        | known cause. One rail under banks 1  | (Specification, section 9).    | 0.37% at slow, worst node on that    |
+|        | and 5 had no via stack across either |                                | rail under bank 5. Rebuilding the    |
+|        | bank column, and R12's balance put   |                                | grid showed that the halo is not the |
 |        | 137 uW of clock cells mid-span.      |                                | cause: the SRAM grids of banks 1 and |
 |        |                                      |                                | 5 take the stacks off that rail, for |
 |        |                                      |                                | a reason not found.                  |

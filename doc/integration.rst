@@ -6,7 +6,7 @@
 Westbury-ZDR Integration Notes
 ==============================
 
-This is version 1.3 of the block, built and signed off from commit 4a3b744.
+This is version 1.3 of the block, built and signed off from commit d94baf8.
 Westbury-ZDR is delivered as a hard block of 1,820.64 x 1,232.28 um with its
 origin at the lower left corner. Its signals are routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps across the whole outline, and TopMetal2 is
@@ -15,10 +15,7 @@ and east edges and on Metal4 on the north and south edges. ``make views``
 writes the hand-off files listed in section 9 from the final database into
 ``build/westbury_zdr/views/``, and ``make readback`` reads them back at the
 chip level (section 10). Figures that depend on the layout are those of run
-R27, which signed off version 1.3 (commit 9049d61), and are marked so. Run
-R27 has the floorplan, pins and outline of version 1.3's earlier release
-runs R18 (commit 4a3b744) and R25 (commit 7ccd676) and the same databases up
-to detailed routing; its clock tree and delay cells differ.
+R30, which signed off version 1.3, and are marked so.
 Version 1.3 has the same ports, pin edges and interfaces as version 1.2, on an
 outline 45.60 um narrower and 30.24 um lower (version 1.2: 1,866.24 x
 1,262.52 um, commit 9283599).
@@ -49,7 +46,7 @@ is not covered by the block's timing.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pins. The chip's registers on the block's ports must
 therefore be clocked near that arrival, which the chip's clock tree must
-balance to. The mean arrivals of run R27, measured from an ideal edge at the
+balance to. The mean arrivals of run R30, measured from an ideal edge at the
 block's clock pin with the extracted capacitance scaled to the corner, are
 given below.
 
@@ -250,18 +247,19 @@ abstract has no obstruction on it, and TopMetal2 is left to the chip, which
 joins the straps from its own grid. The SRAM array supply is joined to ``VDD``
 inside the block.
 
-The limit of 3% static drop on each rail covers the chip and the block
-together, because their drops add. The block's own drop, measured from its
-TopMetal1 straps at the typical corner with the activity of the sustained
-workload, is given below for run R27. The chip's grid may therefore drop no
-more than the remainder up to the straps.
+The limit of 3% static drop on each rail at the slow corner (1.08 V, 125 C)
+covers the chip and the block together, because their drops add. The block's
+own drop, measured from its TopMetal1 straps at the slow corner with the
+activity of the sustained workload, is given below for run R30. The chip's
+grid may therefore drop no more than the remainder up to the straps, at the
+same corner.
 
 +----------+--------------------+--------------------+------------------------+
-| Rail     | Block drop, R27    | Limit, both levels | Left to the chip       |
+| Rail     | Block drop, R30    | Limit, both levels | Left to the chip       |
 +==========+====================+====================+========================+
-| ``VDD``  | 4.4 mV (0.37%)     | 36 mV (3%)         | 31.6 mV (2.63%)        |
+| ``VDD``  | 4.04 mV (0.37%)    | 32.4 mV (3%)       | 28.3 mV (2.62%)        |
 +----------+--------------------+--------------------+------------------------+
-| ``VSS``  | 1.7 mV (0.14%)     | 36 mV (3%)         | 34.3 mV (2.86%)        |
+| ``VSS``  | 1.55 mV (0.14%)    | 32.4 mV (3%)       | 30.8 mV (2.85%)        |
 +----------+--------------------+--------------------+------------------------+
 
 The block's GDS contains no metal fill, and the block's DRC run leaves the
@@ -272,12 +270,12 @@ to the chip, which must fill around the block's shapes.
 =======
 
 The block has full scan in eight chains, each within one clock domain
-(Westbury-ZDR Specification, section 6). The chain lengths of run R27 are
+(Westbury-ZDR Specification, section 6). The chain lengths of run R30 are
 given below. The order of each chain is listed in
 ``westbury_zdr_scan_chains.tsv``.
 
 +------------+----------+---------------------------------+-----------------+
-| Chain      | Clock    | Ports                           | Flops, R27      |
+| Chain      | Clock    | Ports                           | Flops, R30      |
 +============+==========+=================================+=================+
 | 0          | ``clk``  | ``scan_in[0]``, ``scan_out[0]`` | 590             |
 +------------+----------+---------------------------------+-----------------+
@@ -332,7 +330,7 @@ more than 5 um from its site.
        SLICE_SITES=slice/slice_sites.tsv openroad -exit slice/slice_report.tcl
 
 Both scripts find the registers by their instance names in the block's
-database. In run R27 the report, run from the views folder on the final
+database. In run R30 the report, run from the views folder on the final
 database, found all 2,088 registers (1,704 in the lanes and the 384 bank
 output registers) on their sites (largest displacement 0.000 um).
 
@@ -419,13 +417,13 @@ constrains it as a chip would. The steps are listed below.
 The comparison and the abstract check each have a self-test
 (``make readback-selftest``, ``make lef-gds-check-selftest``), which must see
 them fail on a view with one clock-to-output arc removed and on an abstract
-with one pin moved. The results of run R27 at the three corners are given
+with one pin moved. The results of run R30 at the three corners are given
 below.
 Slacks are the worst over the 139 timed port registers, and differences are
 Liberty less flat.
 
 +---------------------------------------+----------------+----------------+----------------+
-| Figure, run R27                       | Slow corner    | Typical corner | Fast corner    |
+| Figure, run R30                       | Slow corner    | Typical corner | Fast corner    |
 +=======================================+================+================+================+
 | Worst port setup slack, Liberty       | 2.963 ns       | 3.788 ns       | 4.256 ns       |
 +---------------------------------------+----------------+----------------+----------------+

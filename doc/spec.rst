@@ -648,9 +648,10 @@ The grid uses Metal5 straps (horizontal) and TopMetal1 straps (vertical), with a
 core ring on both layers and Metal1 rails along the cell rows. Over each SRAM,
 Metal5 straps cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins,
 and ``VDDARRAY!`` is joined to ``VDD``. The TopMetal1 straps are the block's
-supply pins, and TopMetal2 is left to the chip. The static drop must stay within
-3% of the supply on each rail, measured from the supply pins with the activity of
-the sustained workload.
+supply pins, and TopMetal2 is left to the chip. The static drop at the slow
+corner (1.08 V, 125 C) must stay within 3% of the supply on each rail, together
+with the chip's drop up to the supply pins, measured from those pins with the
+activity of the sustained workload.
 
 In runs R11 and R12 the ``VDD`` rail at the top of the rows under banks 1
 and 5, 0.46 um below their keep-out, had no via stack across either bank
@@ -674,8 +675,8 @@ has no effect on that rail. Read on R18's floorplan database, one other
 rail of the bank columns has no stacks: the ``VSS`` rail at y = 189.00 um
 under bank 7, at the same distance from its keep-out, while the same rail
 under bank 3 has its stacks, as do the top rails of the rows under banks 0,
-2, 4 and 6. The drop stays well within its limit (R18: 0.37% on
-``VDD``, with its worst node on that rail under bank 5). The straps keep
+2, 4 and 6. The drop stays well within its limit (R30, slow corner: 0.37%
+or 4.04 mV on ``VDD``, with its worst node on that rail under bank 5). The straps keep
 their pitch on the smaller core of version 1.3, since 75.6 um is 20 rows.
 
 10. Timing budgets

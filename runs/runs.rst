@@ -106,6 +106,11 @@ is placed standard-cell area without fill.
 | R28  | 8       | timing ECO    | not run  |         | not run | 0        | not run | not run   | not run              |
 |      |         | (stopped)     |          |         |         |          |         |           |                      |
 +------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R29  | 8       | GDS, sign-off | +0.217   | 0       | +0.065  | 0        | 0       | 613,752   | 55.9% of 2.113 mm2   |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
+| R30  | 8       | GDS, sign-off | +0.217   | 0       | +0.065  | 0        | 0       | 613,752   | 55.9% of 2.113 mm2   |
+|      |         | (release)     |          |         |         |          |         |           |                      |
++------+---------+---------------+----------+---------+---------+----------+---------+-----------+----------------------+
 
 Runs R7 to R10 use the outline fixed at RTL freeze. R7 and R8 ran from the
 placement onward in scratch checkouts, and their sign-off runs were made
@@ -138,6 +143,8 @@ The record of each run that decided something is in its own file:
 * ``r14_r16_area_recovery.rst``: area recovery and the outline of version 1.3, runs R14 to R19.
 * ``r20_r22_clock_balance.rst``: trials on the routed clock balance, the delay cells and the grid after version 1.3, runs R20 to R22.
 * ``r24_r26_clock_trim.rst``: the last clock round of sizes only, the delay cells taken out in the ECO, pads that repeat a wire, runs R24 to R26 and the re-release of version 1.3.
+* ``r27_clock_routing.rst``: the clock wires kept through the ECO routing, the last clock round after the ECO, trials T9 to T15, runs R27 and R28.
+* ``r29_r30_release.rst``: the write-channel assertion, power and drop at the slow corner, runs R29 and R30 and the re-release of version 1.3.
 
 The sign-off verdict lines of R6 and R10 are in ``r6_signoff.txt`` and
 ``r10_signoff.txt``, those of R10's ``signoff run --release`` in
@@ -209,3 +216,13 @@ of version 1.3 in place of R25. R28 ran ``make signoff`` from a fresh clone
 of commit dfc03f9 beside it and was stopped in its first timing ECO round
 for time. Its databases up to the third clock round are R27's byte for
 byte, and its last round before the ECO foretold 0.107 and 0.116 ns.
+
+Runs R29 and R30 rebuild version 1.3 after the write-channel assertion was
+moved and power and drop were set to the slow corner, and are described in
+``r29_r30_release.rst``. R29 ran ``make signoff`` from a fresh clone of
+commit cfa63b7 and R30 from a fresh clone of commit d94baf8, which adds the
+testbench run ``master_reset``, each with an empty ``build/`` at 7 threads,
+side by side. Both ended SIGNOFF PASS with 29 checks and every project check
+passing, with databases equal byte for byte and R27's figures apart from
+power and drop. R30 is the release run of version 1.3 in place of R27, and
+``signoff run --release`` on its database ended SIGNOFF PASS with 30.

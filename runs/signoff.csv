@@ -9,7 +9,7 @@ westbury_zdr,exceptions,8
 westbury_zdr,hold_slack_ns,0.065366
 westbury_zdr,max_delays_ns,5
 westbury_zdr,period_ns,7.2727
-westbury_zdr,power_mw,64.1053
+westbury_zdr,power_mw,53.4446
 westbury_zdr,setup_slack_ns,0.217144
 westbury_zdr,synth_cells,40335
 westbury_zdr,timed_endpoints,17852

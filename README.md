@@ -8,14 +8,15 @@ and closes a four-depth PI servo that sends a 16-bit focus code to the actuator
 DAC interface. Configuration and status use AXI4-Lite. The block is hardened
 flat on IHP SG13G2 at 137.5 MHz with `LANES` = 8 correlation lanes.
 
-![Routed layout, run R27](runs/westbury_zdr_routed.png)
+![Routed layout, run R30](runs/westbury_zdr_routed.png)
 
-**Version 1.3, commit 9049d61: signed off.** Run R27, `make signoff` from a
+**Version 1.3, commit d94baf8: signed off.** Run R30, `make signoff` from a
 fresh clone of that commit with an empty `build/` at 7 threads, ended
 SIGNOFF PASS (29 checks passed) with every project check passing ("make
-signoff: all steps passed", `runs/r27_signoff.txt`), and `signoff run
+signoff: all steps passed", `runs/r30_signoff.txt`), and `signoff run
 --release` on its database ended SIGNOFF PASS (30 checks,
-`runs/r27_release.txt`). The
+`runs/r30_release.txt`). Power and static IR drop are signed off at the slow
+corner (1.08 V, 125 C), where every target stands. The
 standard cells take 613,752 um2 against 681,695 um2 in version 1.2, and the
 die 2,243,538 um2 against 2,356,165 um2. Version 1.3 takes back
 standard-cell area at its causes and moves the block to the smaller outline
@@ -23,52 +24,47 @@ that 56% utilization in a 1.5:1 rectangle then gives (Specification 8.1):
 tie cells shared by groups of up to 8 nearby pins, logic mapped for area
 under the delay target, repair at global route without margins, hold left
 to the routed ECO, downsizing on extracted wires, and a clock tree without
-dummy loads and with `sg13g2_buf_8` leaves. One RTL change, with a report
-as its reason, gives the first rotation stage a clock gate for each bank
-column (Specification 11.4). The records are
-`runs/r14_r16_area_recovery.rst`, `runs/r24_r26_clock_trim.rst` and
-`runs/r27_clock_routing.rst`.
+dummy loads and with `sg13g2_buf_8` leaves. The records are
+`runs/r14_r16_area_recovery.rst`, `runs/r24_r26_clock_trim.rst`,
+`runs/r27_clock_routing.rst` and `runs/r29_r30_release.rst`.
 
-R27 re-releases version 1.3 in place of R25 (commit 7ccd676), whose `clk`
-skew at the slow corner was 0.119 ns, 0.031 ns under its 0.15 ns limit,
-after the timing ECO had moved it by 0.010 ns, and whose balance target
-rose in each round. Commit 9049d61 changes four things in that flow
-(Specification 11.1 and 11.3):
+The routed stages keep the clock balance as follows (Specification 11.1 and
+11.3):
 
 - The clock tree's non-default rules are taken off before the first routing
-  after the tree. Read back, the routed clock wires broke those rules'
-  spacing at 322 places, so every detailed route had rerouted clock nets
-  whose pins had not changed.
+  after the tree, so a detailed route reroutes no clock net whose pins did
+  not change.
 - The timing ECO's legalizing moves only new and resized cells.
-- The balance rounds keep pads that repeat a long wire: the targets were
-  2.242, 2.260 and 2.259 ns (R25: 2.242, 2.273, 2.276).
+- The balance rounds keep pads that repeat a long wire. The targets of the
+  three rounds are 2.242, 2.260 and 2.259 ns.
 - The last round of sizes only runs after the first two timing ECO rounds,
   with a goal of 0.10 ns slow and 0.12 ns fast, and a third ECO round after
   it. `clk` skew on the final database is 0.108 ns at slow and 0.120 ns at
-  fast (R25: 0.119 and 0.101 ns), 0.042 and 0.030 ns under the limit.
+  fast, 0.042 and 0.030 ns under the limit.
 
-Open after R27:
+Open:
 
-- The second balance round's target still rose by 0.018 ns; the group that
-  set it came out later than the first round's window, for a reason not
+- The second balance round's target still rises by 0.018 ns. The group that
+  sets it comes out later than the first round's window, for a reason not
   traced.
-- The last round foretold 0.123 ns at slow; the nets of the cells it
-  resized were routed again, and the routed database read 0.108 ns. R27's
+- The last round foretells 0.123 ns at slow. The nets of the cells it
+  resizes are routed again, and the routed database reads 0.108 ns, so the
   slow margin rests on that gain. The fast spread is 0.120 ns, exactly
   0.03 ns under the limit.
-- The `VDD` rail under banks 1 and 5 still has no via stacks across the
-  bank columns (drop 0.37% on `VDD`, limit 3%). The SRAM grids cause it, for
-  a reason not found.
-- R18's census counted about 197 delay cells as unneeded at +0.05 ns; the
-  ECO takes out those whose paths keep +0.095 ns (50 in R27), and the
-  rest stay.
+- The `VDD` rail under banks 1 and 5 has no via stacks across the bank
+  columns (drop 0.37% on `VDD` at the slow corner, limit 3%). The SRAM grids
+  cause it, for a reason not found.
+- R18's census counted about 197 delay cells as unneeded at +0.05 ns. The
+  ECO takes out those whose paths keep +0.095 ns (50 in R30), and the rest
+  stay.
 
-Main after the release commit 9049d61 holds commit 1ff4208 (trial T12's
-flow) and commit dfc03f9 (the last round both before and after the first
-ECO rounds, run R28, stopped), and a commit that puts back the flow of
-9049d61, so main's flow is that of the release commit. The earlier release
-runs of version 1.3, R18 (commit 4a3b744) and R25 (commit 7ccd676), stay
-rebuildable from their commits.
+The earlier release runs of version 1.3, R18 (commit 4a3b744), R25 (commit
+7ccd676) and R27 (commit 9049d61), stay rebuildable from their commits. The
+RTL of commit d94baf8 differs from 9049d61's only in where the write-channel
+assertion stands and what excuses it (section RTL freeze), and its
+synthesized netlist is 9049d61's byte for byte. Every figure of R30's
+sign-off run and report excerpts other than power and drop, which R27
+measured at the typical corner, equals R27's.
 
 **Version 1.2, commit 9283599, stays signed off and rebuildable:** `make
 signoff` from a fresh clone of that commit ended SIGNOFF PASS with every
@@ -77,30 +73,31 @@ the same database).
 
 ## Targets and results
 
-Version 1.3's figures come from run R27, `make signoff` from a fresh
-clone of commit 9049d61 with an empty `build/` at 7 threads: the full
+Version 1.3's figures come from run R30, `make signoff` from a fresh
+clone of commit d94baf8 with an empty `build/` at 7 threads: the full
 `signoff run` with `--record` (`runs/signoff.csv`) and the project's own
-checks after it. Its verdict lines are in `runs/r27_signoff.txt`, and
-short report excerpts in `runs/r27_*.txt`; those of version 1.3's earlier
-release runs R18 (commit 4a3b744) and R25 (commit 7ccd676) are in
-`runs/r18_*.txt` and `runs/r25_*.txt`. Version 1.2's are
-those of run R12 (commit 9283599).
+checks after it. Its verdict lines are in `runs/r30_signoff.txt`, and
+short report excerpts in `runs/r30_*.txt`. Those of version 1.3's earlier
+release runs R18 (commit 4a3b744), R25 (commit 7ccd676) and R27 (commit
+9049d61) are in `runs/r18_*.txt`, `runs/r25_*.txt` and `runs/r27_*.txt`.
+Version 1.2's are those of run R12 (commit 9283599).
 
-The table below gives each target with version 1.3's figure (run R27) beside
-version 1.2's (run R12).
+The table below gives each target with version 1.3's figure (run R30) beside
+version 1.2's (run R12). Power and drop are at the slow corner in R30 and at
+the typical corner in R12.
 
-| Target | Limit | Version 1.3, R27 | Version 1.2, R12 | Source |
+| Target | Limit | Version 1.3, R30 | Version 1.2, R12 | Source |
 |---|---|---|---|---|
 | Standard-cell area | at most 620,000 um2 (area recovery) | 613,752 um2 (33,814 cells) | 681,695 um2 (45,121 cells) | sign-off `placement`, `make area-report` |
 | Die area | at most 2,356,920 um2 (locked goal) | 2,243,538 um2, die 1,820.64 x 1,232.28 um | 2,356,165 um2, die 1,866.24 x 1,262.52 um | sign-off `goals` |
 | Utilization | 56% in a 1.5:1 rectangle | 55.9%, core 1,780.32 x 1,186.92 um (1.4999:1) | 56.2%, core 1,825.92 x 1,217.16 um (1.5001:1) | sign-off `placement`, `make utilization-report` |
 | Core clock | 7.2727 ns, slow corner with OCV | setup +0.217 ns, TNS 0 (`func`); typical +1.385, fast +2.021 | +0.417 ns; typical +1.601, fast +2.109 | sign-off `slack` |
 | Hold, both modes | met at every corner, at least +0.05 ns slow and fast | `func` +0.088 slow, +0.098 typical, +0.065 fast; `shift` +0.234, +0.153, +0.067 | `func` +0.107, +0.104, +0.080; `shift` +0.216, +0.141, +0.080 | sign-off `slack` |
-| Power | not limited | 64.1 mW at the workload, typical corner (clock 15.1 mW) | 66.6 mW (clock 16.7 mW) | sign-off `power` |
+| Power | not limited | 53.4 mW at the workload, slow corner (clock 12.1 mW); 64.1 mW at the typical corner in R27 | 66.6 mW (clock 16.7 mW), typical corner | sign-off `power` |
 | Throughput and latency | one plane per 256 cycles, at most 30 cycles | 256 cycles, 25 cycles | 256, 25 | bench `+test=workload` |
 | Logic cells | about 32,000 planned | 26,396 (buffers and ties aside) | 32,311 | sign-off `size` |
 | Slice displacement | at most 5 um | 0.000 um, 2,088 registers | 0.000 um, 2,088 | `make slice-report` |
-| Static IR drop | 3% per rail | 0.37% `VDD` (4.40 mV), 0.14% `VSS` (1.67 mV) | 0.43% `VDD`, 0.17% `VSS` | sign-off `ir` |
+| Static IR drop | 3% per rail at the slow corner (32.4 mV), block and chip together | 0.37% `VDD` (4.04 mV), 0.14% `VSS` (1.55 mV), so 28.3 mV and 30.8 mV are left to the chip | 0.43% `VDD`, 0.17% `VSS`, typical corner | sign-off `ir` |
 | DRC and LVS | clean | clean (density not checked by the deck run) | clean | sign-off `drc`, `lvs` |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst load 254.1 of 300 fF, worst slew 0.311 of 0.595 ns (bank 5 `A_MEN`), worst SRAM data output 7.9 of 64 fF (slow) | 0 over; 252.5 of 300 fF, 0.479 of 0.595 ns, 8.8 of 64 fF | sign-off `electrical`, `make electrical-report` |
 | Clock skew and insertion | Specification 11.1 (corner-scaled parasitics from version 1.3) | `clk` skew 0.108 ns slow, 0.120 fast (R25: 0.119, 0.101); `aclk` 0.068, 0.052; insertion 2.243 and 0.977 ns; `aclk` less `clk` +0.024 slow, -0.015 fast | `clk` 0.142 and 0.103 (unscaled; 0.123 slow scaled); insertion 2.349 and 1.060 | `make clock-report` |
@@ -109,10 +106,10 @@ version 1.2's (run R12).
 | Tie cells | at most 8 pins within 40 um of a group's first pin (Specification 11.5) | 827 ties, largest load 8 pins, largest spread 80.0 um | 5,536 ties, one pin each | `make area-report` |
 
 Cell area by class, from `make area-report` (`runs/r12_area.txt`,
-`runs/r18_area.txt`, `runs/r25_area.txt`, `runs/r27_area.txt`), is given
+`runs/r18_area.txt`, `runs/r25_area.txt`, `runs/r30_area.txt`), is given
 below.
 
-| Class | Version 1.3, R27 (um2) | Version 1.3, R25 (um2) | Version 1.3, R18 (um2) | Version 1.2, R12 (um2) |
+| Class | Version 1.3, R30 (um2) | Version 1.3, R25 (um2) | Version 1.3, R18 (um2) | Version 1.2, R12 (um2) |
 |---|---|---|---|---|
 | Scan flops | 271,385 (4,272) | 271,376 (4,272) | 271,380 (4,272) | 270,903 (4,264) |
 | Combinational logic | 244,285 (22,042) | 244,293 (22,042) | 244,271 (22,042) | 269,518 (28,206) |
@@ -168,12 +165,12 @@ project's own checks and the hand-off views:
 | `make electrical-report` | worst extracted loads, slews and setup paths per corner (a report, no limit) |
 
 Each check has a `-selftest` target that must see it fail on a broken
-input. In run R27 the rebuild to GDS took 95 minutes at `THREADS=7`, beside
-another run of the same size for its first 83 minutes (the three clock
-rounds 33 of them, the first two timing ECO rounds 21, the last clock round
-8 and the third ECO round 4), the sign-off
-run 16 minutes, and the own checks, the views and the read-back 22 minutes
-more, beside `signoff run --release`. `make congestion-map` draws the global
+input. In run R30 the rebuild to GDS took 169 minutes at `THREADS=7`,
+beside another run of the same size (the three clock rounds 54 of them, the
+first two timing ECO rounds 40, the last clock round 13 and the third ECO
+round 8), the sign-off run 30 minutes, and the own checks, the views and
+the read-back 34 minutes more, beside `signoff run --release`. Run R27 took
+95 minutes to GDS on an earlier machine. `make congestion-map` draws the global
 route's congestion (`runs/westbury_zdr_congestion.png`, run R18: no
 overflow; the global routes of R25 and R27 are R18's byte for byte).
 `make views` writes the hand-off
@@ -210,10 +207,17 @@ synthesis tied, and the register now holds only its varying bits 15 to 10
 (`rtl/zdr_peak_fit.sv`, Specification 11.4). Version 1.3 made a second,
 with the tree stage of run R16 as its reason: the first rotation stage has a
 clock gate for each bank column (`rtl/zdr_rotate.sv`), because one gate's
-branch across both columns set the insertion delay of all of `clk`. The
-testbench, the model comparison, coverage and the mutants pass on both
-changed versions of the RTL, with the same two surviving mutants. Any further
-RTL change needs a reason from a report, a review or a failing test.
+branch across both columns set the insertion delay of all of `clk`. A third,
+with the testbench run `master_reset` as its reason, changes no logic: the
+write-channel assertion `write_valids_held` stands in `rtl/westbury_zdr.sv`
+and is disabled by the `aresetn` pin as well as by the `aclk` domain reset,
+because a master reset from that pin may drop its valids two `aclk` edges
+before the domain reset is asserted. Synthesis ignores assertions, and the
+synthesized netlist is unchanged byte for byte, so the layout is rebuilt by
+the unchanged flow and no ECO patch is needed. The testbench, the model
+comparison, coverage and the mutants pass on every changed version of the
+RTL, with the same two surviving mutants. Any further RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Tools
 
